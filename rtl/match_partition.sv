@@ -485,20 +485,34 @@ module match_partition #(
     return valid[state[3:0]] && !write[state[3:0]] && address[state[3:0]] == state[10:4];
   endfunction
 
+  // The checks hold from the first reset on. Before it the partition runs from its power-up
+  // state, and its own reset register may even start high for a cycle, so they wait until the
+  // reset has been held for eight cycles (the shortest core reset holds it for 16). The two
+  // registers drive nothing but the checks, so synthesis removes them.
+  logic [7:0] reset_history = '0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], reset};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar w = 0; w < WALKERS; w++) begin : gen_loop_check
-    loop_bound: assert property (@(posedge clk) disable iff (reset)
+    loop_bound: assert property (@(posedge clk) disable iff (reset || !checks_armed)
       return_valid[w]
         && $past(request_issue[w], 2)
         && $past(return_valid[w], 4)
         && $past(request_lane[w], 2) == $past(request_lane[w], 6)
       |-> pins_hold($past(macro_valid), $past(macro_write), $past(macro_address), $past(request_state[w], 2)));
 
-    lane_turn_now: assert property (@(posedge clk) disable iff (reset)
+    lane_turn_now: assert property (@(posedge clk) disable iff (reset || !checks_armed)
       request_issue[w] && return_valid[w] |-> request_lane[w] != $past(request_lane[w], 2));
 
     for (genvar k = 1; k <= 5; k++) begin : gen_turn
       if (k != 2) begin : gen_offset
-        lane_turn: assert property (@(posedge clk) disable iff (reset)
+        lane_turn: assert property (@(posedge clk) disable iff (reset || !checks_armed)
           request_issue[w] && $past(return_valid[w], k) |-> request_lane[w] != $past(request_lane[w], k + 2));
       end
     end
