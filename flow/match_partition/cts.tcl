@@ -18,6 +18,22 @@ foreach macro [masters_of fakeram7_128x64] {
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 30
 
+# UPPER LEVELS OF THE TREE
+# The buffers above the leaves switch every cycle at high drive, and the tree builder puts
+# several of them side by side near the tree's centre. There they made the partition's worst
+# static drop (0.510% of VDD at the root's level-5 buffer against 0.5%, with about 0.40% at
+# most elsewhere). Each keeps 20 sites free on either side, so that legalisation spreads them
+# over several of the M5 straps' rail sections.
+set upper_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]} {
+    lappend upper_buffers $name
+  }
+}
+set_placement_padding -instances [get_cells $upper_buffers] -left 20 -right 20
+puts "CTS: [llength $upper_buffers] buffers above the leaves kept 20 sites apart"
+
 # MACRO CLOCK BUFFERS
 # Each macro gets a buffer of its own, at the foot of its pin channel. Its input goes to the
 # net on the way down to the nearest leaf buffer whose arrival brings the macro nearest to
