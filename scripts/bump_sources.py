@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Writes the top's modeled bumps as sign-off supply sources: one 16 um pad every 50 um per rail, with
-# VSS offset half a pitch from VDD in both directions, and a source point on every top strap under a pad.
+# VSS offset half a pitch from VDD in both directions. A pad touches each top strap under it along
+# its whole width, so each such strap gets a source point every 2 um of the pad's width.
 import argparse
 import re
 import sys
@@ -8,6 +9,7 @@ from pathlib import Path
 
 PITCH_UM = 50.0
 PAD_UM = 16.0
+POINT_STEP_UM = 2.0
 OFFSET_UM = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 
 
@@ -56,7 +58,10 @@ def main():
             while x + PAD_UM / 2 <= die[2]:
                 under = [box for box in boxes if box[0] < x + PAD_UM / 2 and box[2] > x - PAD_UM / 2 and box[1] <= y <= box[3]]
                 bare += not under
-                points += [(round((box[0] + box[2]) / 2, 3), round(y, 3)) for box in under]
+                steps = int(PAD_UM / POINT_STEP_UM)
+                along = [y - PAD_UM / 2 + POINT_STEP_UM * (index + 0.5) for index in range(steps)]
+                points += [(round((box[0] + box[2]) / 2, 3), round(point, 3)) for box in under for point in along
+                           if box[1] <= point <= box[3]]
                 x += PITCH_UM
             y += PITCH_UM
         print(f"{net}: {len(points)} source points, {bare} pads with no {args.layer} strap under them")

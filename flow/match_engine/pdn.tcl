@@ -97,6 +97,63 @@ foreach obstruction $approach_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
+# PARTITION PIN PIECES
+# The partition writes each M6 supply strap as pieces, one for each M7 strap of the top. Every
+# M7 strap of a net that crosses a partition must lie within one piece of that net, or the
+# partitions are off the places that the pieces were cut for.
+set crossings 0
+set misses {}
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7"} {
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $partition_master} {
+      continue
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      error "PDN: [$inst getName] stands [$inst getOrient], for which the pin pieces are not checked"
+    }
+    set inst_box [$inst getBBox]
+    set pieces {}
+    foreach mpin [[$partition_master findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pieces [list [expr {[$inst_box xMin] + [$box xMin]}] [expr {[$inst_box xMin] + [$box xMax]}]]
+      }
+    }
+    set pins_low [tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 0}]]
+    set pins_high [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 1}]]
+    foreach strap $straps {
+      lassign $strap low_x low_y high_x high_y
+      # A strap that reaches past either end of the pins meets whole straps there as well.
+      if {$low_x < $pins_low || $high_x > $pins_high || $high_y <= [$inst_box yMin] \
+        || $low_y >= [$inst_box yMax]} {
+        continue
+      }
+      set inside 0
+      foreach piece $pieces {
+        if {$low_x >= [lindex $piece 0] && $high_x <= [lindex $piece 1]} {
+          set inside 1
+          break
+        }
+      }
+      incr crossings
+      if {!$inside} {
+        lappend misses "[$inst getName] $net_name [expr {$low_x / double($dbu)}]"
+      }
+    }
+  }
+}
+puts "PDN: $crossings M7 straps cross the partitions, [llength $misses] of them across a break between pin pieces"
+if {[llength $misses]} {
+  error "PDN: M7 straps across a break between the partition's pin pieces: [lrange $misses 0 9]"
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
