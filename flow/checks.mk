@@ -18,7 +18,7 @@ $(CELL_MODELS): scripts/cell_models.sh
 # placement on.
 PARTITION_SCAN_DB := $(lastword $(PARTITION_DIR)/3_place.odb \
   $(wildcard $(PARTITION_DIR)/4_cts.odb $(PARTITION_DIR)/5_route.odb))
-TOP_SCAN_DB := $(lastword $(TOP_DIR)/3_place.odb $(wildcard $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_route.odb))
+TOP_SCAN_DB := $(lastword $(TOP_DIR)/3_place.odb $(wildcard $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/6_eco.odb))
 PARTITION_SCAN_NETLIST := $(SCAN_DIR)/$(PARTITION).v
 TOP_SCAN_NETLIST := $(SCAN_DIR)/$(TOP).v
 

@@ -3,7 +3,7 @@
 # top's is the latest stage that exists, or else the route, so a top that does not route yet
 # is judged as far as it goes.
 LAYOUT_STAGES := 2_floorplan 3_place 4_cts 5_route 6_eco
-latest_stage = $(or $(lastword $(foreach stage,3_place 4_cts 5_route,$(if $(wildcard $(1)/$(stage).odb),$(stage)))),5_route)
+latest_stage = $(or $(lastword $(foreach stage,3_place 4_cts 5_route 6_eco,$(if $(wildcard $(1)/$(stage).odb),$(stage)))),6_eco)
 stages_through = $(if $(1),$(firstword $(1)) $(if $(filter $(2),$(firstword $(1))),,$(call stages_through,$(wordlist 2,$(words $(1)),$(1)),$(2))))
 
 PARTITION_LAST_STAGE := 6_eco
@@ -150,7 +150,7 @@ signoff:
 signoff-partition-levels: $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_eco.odb $(PARTITION_DIR)/6_final.gds \
   $(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/views/$(corner).done)
 
-signoff-top-levels: $(TOP_DIR)/synth.v $(TOP_DIR)/5_route.odb $(TOP_DIR)/6_final.gds
+signoff-top-levels: $(TOP_DIR)/synth.v $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_final.gds
 
 SIGNOFF_CORES := 4
 

@@ -75,7 +75,7 @@ step "partition views" make partition-views
 
 # TOP LAYOUT
 # The top is built on the partition's own views, which the top's sign-off configuration names.
-step "top layout to detailed route" make top-route TOP_PARTITION_VIEWS=final
+step "top layout to detailed route and ECO" make top-eco TOP_PARTITION_VIEWS=final
 signoff_step "top early" signoff/match_engine.toml --early build/match_engine/3_place.def --out build/ci/top_early
 pending_step check_floorplan "top floorplan and scan targets" make check-floorplan-top
 step "top flow reports" make check-reports-top

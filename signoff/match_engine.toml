@@ -10,7 +10,7 @@ partition_views = "build/match_partition/views"
 
 [files]
 synth = "build/match_engine/synth.v"
-def = "build/match_engine/5_route.def"
+def = "build/match_engine/6_eco.def"
 gds = "build/match_engine/6_final.gds"
 
 # MODES

@@ -39,7 +39,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) STAGE_DIR=$(TOP_DIR)
   REPORT_DIR=$(TOP_REPORT_DIR) FLOW_DIR=flow FUNC_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
   PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR)
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-gds top-picture \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-gds top-picture \
   top-ir top-sources clean-top
 
 # EARLY PARTITION VIEWS
@@ -99,11 +99,13 @@ $(eval $(call top_stage,2_floorplan,synth,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/
 $(eval $(call top_stage,3_place,2_floorplan,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/2_floorplan.odb))
 $(eval $(call top_stage,4_cts,3_place,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/3_place.odb))
 $(eval $(call top_stage,5_route,4_cts,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/4_cts.odb))
+$(eval $(call top_stage,6_eco,5_route,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/5_route.odb))
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/6_eco.odb
 
 # SUPPLY SOURCES
 # The modeled bumps, with a source point on every M9 strap under a pad, for the sign-off's
@@ -134,25 +136,26 @@ runs/$(TOP)_placed.png: $(TOP_DIR)/3_place.odb scripts/save_picture.tcl
 	env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(TOP_DIR)/3_place.def) PICTURE_PNG=$(abspath $@) \
 	  PICTURE_LEFS=$(abspath $(PARTITION_LEF)) $(IMAGE_RUN) scripts/save_picture.tcl > $(TOP_LOG_DIR)/picture.log 2>&1
 
-runs/$(TOP)_routed.png: $(TOP_DIR)/5_route.odb scripts/save_picture.tcl
+runs/$(TOP)_routed.png: $(TOP_DIR)/6_eco.odb scripts/save_picture.tcl
 	@mkdir -p runs
-	env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(TOP_DIR)/5_route.def) PICTURE_PNG=$(abspath $@) \
+	env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(TOP_DIR)/6_eco.def) PICTURE_PNG=$(abspath $@) \
 	  PICTURE_LEFS=$(abspath $(PARTITION_LEF)) PICTURE_WIRES=1 $(IMAGE_RUN) scripts/save_picture.tcl \
 	  > $(TOP_LOG_DIR)/picture_routed.log 2>&1
 
 top-picture: runs/$(TOP)_placed.png runs/$(TOP)_routed.png
 
 # GDS
-# The partitions' own GDS is merged in, so the top's GDS holds the whole block.
+# The partitions' own GDS is merged in, so the top's GDS holds the whole block. The ECO round
+# is the top's last stage.
 PARTITION_GDS := $(PARTITION_DIR)/6_final.gds
 
 $(TOP_DIR)/6_final.key: FORCE
-	@scripts/stage_key.sh $@ $(TOP_DIR)/5_route.key scripts/make_gds.sh $(PARTITION_GDS) $(PARTITION_LEF) \
+	@scripts/stage_key.sh $@ $(TOP_DIR)/6_eco.key scripts/make_gds.sh $(PARTITION_GDS) $(PARTITION_LEF) \
 	  -- "$(TOOL_VERSIONS)"
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.key $(TOP_DIR)/5_route.odb $(PARTITION_GDS)
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.key $(TOP_DIR)/6_eco.odb $(PARTITION_GDS)
 	env GDS_BLOCK_LEFS="$(abspath $(PARTITION_LEF))" GDS_BLOCK_FILES="$(abspath $(PARTITION_GDS))" \
-	  scripts/make_gds.sh $(PLATFORM_DIR) $(TOP) $(TOP_DIR)/5_route.def $(@:.gds=.partial.gds) \
+	  scripts/make_gds.sh $(PLATFORM_DIR) $(TOP) $(TOP_DIR)/6_eco.def $(@:.gds=.partial.gds) \
 	  > $(TOP_LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(TOP_LOG_DIR)/6_gds.log; exit 1; }
 	scripts/check_withdrawn.sh $(@:.gds=.partial.gds)
 	mv $(@:.gds=.partial.gds) $@

@@ -33,6 +33,10 @@ proc read_stage_constraints {} {
     set_propagated_clock [all_clocks]
   }
   unset_case_analysis [get_ports scan_en]
+  # The functional constraints give the scan enable no budget. Freed, it takes the shift
+  # mode's minimum, none before the mean clock arrival, so that hold repair reaches its paths;
+  # without it one scan enable pin missed hold in shift by 17 ps.
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
 }
