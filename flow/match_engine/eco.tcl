@@ -164,6 +164,35 @@ for {set round 0} {$round < 16} {incr round} {
     break
   }
 }
+# Table bus skew: the requests from the bridge reach the outer columns over up to 450 um of
+# wire, which the sign-off extraction reads about 5% slower than this stage (23 ps on the
+# longest). A column whose request ends have less than 25 ps of setup here takes one more delay
+# cell at its tap, so long as its response ends keep 20 ps more than the requests had.
+proc column_slack {column kind} {
+  set pins {}
+  foreach row {0 3} {
+    lappend pins {*}[get_pins u_partition_[expr {$column + $row}]/table_${kind}*]
+  }
+  if {$kind eq "request"} {
+    set path [lindex [find_timing_paths -to $pins -path_delay max -corner slow] 0]
+  } else {
+    set path [lindex [find_timing_paths -from $pins -path_delay max -corner slow] 0]
+  }
+  return [get_property $path slack]
+}
+foreach tap [get_cells clock_tap_*] {
+  regexp {clock_tap_([0-2])} [get_full_name $tap] -> column
+  for {set round 0} {$round < 2} {incr round} {
+    set requests [column_slack $column request]
+    set responses [column_slack $column response]
+    puts [format "ECO: column %d, table requests %.1f ps, responses %.1f ps of setup" $column $requests $responses]
+    if {$requests >= 25.0 || $responses - $requests < 20.0} {
+      break
+    }
+    delay_in_front BUFx2_ASAP7_75t_L [list [get_full_name $tap]/A] eco_clock_tap
+  }
+}
+
 puts "ECO: $delay_count delay cells on the clock"
 foreach cell [get_cells "clock_root* clock_trunk* clock_tap_* top_clock_root* clock_delay_* eco_clock_*"] {
   set_dont_touch $cell
@@ -171,10 +200,13 @@ foreach cell [get_cells "clock_root* clock_trunk* clock_tap_* top_clock_root* cl
 
 # REPAIR
 # Setup on the scan ports is left out, as in the route stage. Setup and hold are repaired in
-# one call, which also takes the scan enable's paths, now that it has a minimum budget.
+# one call, which also takes the scan enable's paths, now that it has a minimum budget. The
+# sign-off extraction reads long wires about 5% slower than this one: two table request ends,
+# 450 um of wire from the bridge to the far partitions, came 23 ps short of this stage's figure
+# with 10 ps of margin, so setup aims 30 ps beyond the clock.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
-repair_timing -setup_margin 10 -hold_margin 5
+repair_timing -setup_margin 30 -hold_margin 5
 unset_path_exceptions -setup -from [get_ports scan_in*]
 unset_path_exceptions -setup -to [get_ports scan_out*]
 dict for {id inst} $placed {
