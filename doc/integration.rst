@@ -107,25 +107,28 @@ its buffer and the test clock mux.
      - measured
    * - insertion, ``clk`` pin to any ``core_clk`` sink
      - 650 ps
-     - 522.9 ps
+     - 525.0 ps
    * - insertion, ``clk`` pin to any ``control_clk`` sink
      - 765 ps
-     - 409.8 ps
+     - 433.7 ps
    * - top's share, ``clk`` pin to the partition clock pins
      - 270 ps
-     - 244.4 ps (522.9 less 278.5)
+     - 244.4 ps (525.0 less 280.6)
    * - partition's share, clock pin to any sink
      - 380 ps
-     - 278.5 ps
+     - 280.6 ps
    * - skew within a partition
      - 60 ps
-     - 54.7 ps
+     - 58.4 ps
    * - skew across the block
      - 120 ps
-     - 495.6 ps, open: a register clocked near the root against the partitions' deepest sinks
+     - 107.3 ps
 
 The figures are at the slow corner, from the clock tree check across the hierarchy on the final
-layouts of both levels, and rest on the macro's typical-only view. The constraints give every port delay against the mean arrival of
+layouts of both levels, and rest on the macro's typical-only view. The divider's register is
+counted as part of ``control_clk``'s tree, not as a ``core_clk`` sink. The top's registers are
+clocked about 30 ps ahead of the partitions' mean register arrival, and the right column's
+partition pins one delay cell later than the others, for the table requests. The constraints give every port delay against the mean arrival of
 its clock at the block's registers, so the chip times its side of each port from that point.
 
 .. list-table:: Port budgets (outside the block)

@@ -1,4 +1,22 @@
 name,figure,value
+match_engine,bench_bytes_per_cycle,22.363
+match_engine,bench_bytes_per_walker_cycle,0.9318
+match_engine,bench_cycles,11666
+match_engine,bench_window_end_ns,41089.1
+match_engine,bench_window_start_ns,34925.5
+match_engine,cell_area_um2,3791.63
+match_engine,core_area_um2,204045
+match_engine,die_area_um2,206121
+match_engine,excepted_endpoints,330
+match_engine,exceptions,5
+match_engine,hold_slack_ns,0.009461
+match_engine,multicycles,3
+match_engine,period_ns,0.6896
+match_engine,power_mw,738.523
+match_engine,setup_slack_ns,0.010341
+match_engine,synth_cells,16320
+match_engine,timed_endpoints,28875
+match_engine,wire_length_um,415483
 match_partition,bench_bytes_per_cycle,22.363
 match_partition,bench_bytes_per_walker_cycle,0.9318
 match_partition,bench_cycles,11666
