@@ -169,7 +169,6 @@ signoff-checks:
 # after the level.
 HANDOFF_DIR := build/handoff
 PARTITION_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/views/$(PARTITION)_$(corner).lib)
-# The top has no abstract or timing views of its own yet.
 TOP_VIEW_LEF := $(TOP_DIR)/views/$(TOP).lef
 TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(TOP)_$(corner).lib)
 
@@ -190,7 +189,8 @@ handoff-partition: $(PARTITION_DIR)/6_final.gds $(PARTITION_LAST_NETLIST) $(PART
 	$(call handoff_copy,$(PARTITION),$(PARTITION_DIR)/6_final.gds,$(PARTITION_LAST_NETLIST),$(PARTITION_DIR)/$(PARTITION_LAST_STAGE).spef)
 	cp $(PARTITION_DIR)/views/$(PARTITION).lef $(PARTITION_VIEW_LIBS) $(HANDOFF_DIR)/$(PARTITION)/
 
-handoff-top: $(TOP_DIR)/6_final.gds $(TOP_LAST_NETLIST) $(TOP_DIR)/$(TOP_LAST_STAGE).spef
+handoff-top: $(TOP_DIR)/6_final.gds $(TOP_LAST_NETLIST) $(TOP_DIR)/$(TOP_LAST_STAGE).spef \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(corner).done)
 	$(call handoff_copy,$(TOP),$(TOP_DIR)/6_final.gds,$(TOP_LAST_NETLIST),$(TOP_DIR)/$(TOP_LAST_STAGE).spef)
 	missing=0; \
 	for view in $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS); do \

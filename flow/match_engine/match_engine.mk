@@ -39,7 +39,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) STAGE_DIR=$(TOP_DIR)
   REPORT_DIR=$(TOP_REPORT_DIR) FLOW_DIR=flow FUNC_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
   PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR)
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-gds top-picture \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-gds top-own-views top-picture \
   top-ir top-sources clean-top
 
 # EARLY PARTITION VIEWS
@@ -161,3 +161,17 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.key $(TOP_DIR)/6_eco.odb $(PARTITION_
 	mv $(@:.gds=.partial.gds) $@
 
 top-gds: $(TOP_DIR)/6_final.gds
+
+# OWN VIEWS
+# The block's LEF and a Liberty view per corner for the level above, from the ECO round.
+$(TOP_DIR)/views.key: $(TOP_DIR)/6_eco.key FORCE
+	@scripts/stage_key.sh $@ $(TOP_DIR)/6_eco.key $(TOP_FLOW)/views.tcl $(TOP_FUNC_SDC) $(PARTITION_LIBS) \
+	  -- "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)"
+
+$(TOP_DIR)/views/%.done: $(TOP_DIR)/views.key $(TOP_DIR)/6_eco.odb $(PARTITION_VIEW_MARKS)
+	@mkdir -p $(dir $@) $(TOP_LOG_DIR)
+	env $(TOP_LAYOUT_ENV) VIEW_CORNER=$* $(LAYOUT_RUN) -log $(TOP_LOG_DIR)/views_$*.log $(TOP_FLOW)/views.tcl \
+	  > /dev/null || { tail -20 $(TOP_LOG_DIR)/views_$*.log; exit 1; }
+	touch $@
+
+top-own-views: $(foreach corner,$(VIEW_CORNERS_TOP),$(TOP_DIR)/views/$(corner).done)
