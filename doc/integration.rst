@@ -244,9 +244,12 @@ The static IR-drop limit of 3% per rail is shared between the levels: 0.5% to th
 2.5% to the top. The top's share assumes an ideal supply at modeled bumps: one 16 um pad every
 50 um per rail on the M9 straps, with VSS half a pitch off VDD in both directions. A chip grid that
 feeds the block more sparsely than that must be checked again. The SRAM current is taken as
-2.0 mW per macro, 192 mW for the 96 macros. The top's drop on the first floorplan was estimated at
-2.19% on VDD and 2.03% on VSS (run record *Top level: first floorplan, drop estimate and
-placement*). The block's total power has not been measured on a routed netlist yet.
+2.0 mW per macro, 192 mW for the 96 macros. At the workload the block draws 738.5 mW at the
+typical corner, 120.3 mW of it in each partition. The static drop measured on the final layouts
+is 0.411% (VDD) and 0.365% (VSS) in a partition and 1.389% and 1.409% at the top, 1.80% and
+1.77% in all. The partition's LEF writes each M6 supply strap as 5.4 um pieces, one for each of
+the top's M7 straps, so that a drop analysis above it draws the partition's current where the
+straps take it. A chip-level analysis should read the pins the same way.
 
 Layers
 ======
@@ -279,10 +282,7 @@ Open items
 
 The following are open at the time of writing: see the README for their current figures.
 
-* Sign-off at both levels, with the checks still listed as pending.
-* Setup and hold after routing at both levels, and flat timing across the hierarchy.
-* The top's own LEF and Liberty views.
-* Scan stitching of every partition and top chain, and the scan shift simulations.
-* The clock insertion and skew of the whole block, and the slew check on the clock tree.
-* Static IR drop at both levels in sign-off, DRC and LVS on the GDS, and power on the routed
-  netlist.
+* Flat timing across the hierarchy fails at the top's own ports against the mean clock arrival
+  that a flat session takes over every register; the top's own sign-off meets them.
+* The top's own LEF and Liberty views are written by ``make handoff`` but not checked by a
+  level above.

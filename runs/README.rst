@@ -110,3 +110,23 @@ so every figure here is an estimate.
      - 0
      - 3,825 um2 cells
      - 9340044
+   * - ``drop_and_clock_balance`` (partition)
+     - partition
+     - whole sign-off on the rebuilt layout, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 11,939 um2 cells
+     - b9fcf9d
+   * - ``drop_and_clock_balance`` (top)
+     - top
+     - ECO round, whole sign-off
+     - +10.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,792 um2 cells
+     - 71d1440

@@ -99,3 +99,43 @@ partition's ``lane_turn_now`` assertion, before the reset had reached the partit
 and lane assertions now wait until the partition's reset has been high for eight cycles (RTL
 change at commit bc314b5, the only one since the freeze). The two registers that do this drive
 only the assertions, so synthesis removes them.
+
+Results
+-------
+
+Both levels were rebuilt from the changes above and run whole. Excerpts of both runs are in
+``signoff_match_partition.txt`` and ``signoff_match_engine.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (``final_signoff``)
+     - after
+   * - partition VDD drop
+     - 0.510%
+     - 0.411%
+   * - top VDD / VSS drop
+     - 17.3% / 14.0%
+     - 1.389% / 1.409%
+   * - drop in all (VDD)
+     - not met
+     - 1.80%
+   * - core_clk skew across the block, SS
+     - 495.6 ps
+     - 107.3 ps
+   * - top setup at SS / hold at FF
+     - +7.9 ps / -17.3 ps (shift)
+     - +10.3 ps / +9.5 ps
+   * - partition setup / hold
+     - +1.6 ps / +2.8 ps
+     - +1.8 ps / +5.6 ps
+   * - gate-level runs
+     - two random starts stopped
+     - all pass
+
+The partition's run ended in SIGNOFF PASS. The top's first whole run passed every check, the
+DRC deck included (no marker outside the 14 rules that stock blocks break), and failed only on
+its pending DRC row, which no longer held anything. Flat timing across the hierarchy still
+fails on the top's own ports, by -36.8 ps of setup and -33.2 ps of hold, which the top's own
+run passes; every chain hop and table path meets it.

@@ -13,74 +13,71 @@ layout uses a withdrawn 256-word memory.
 ## Targets and results
 
 Figures come from the sign-off command's whole runs on the final layouts, unless a row names
-another run. The partition's run is on commit 021b29a and the top's on commit 9340044; the RTL
-froze at 5328076, which differs from the partition's run only in a package constant that the
-partition does not use. The testbench figures are from the top's run. Paths through the state
-memories rest on their typical-only timing view and their power on the 2.0 mW per macro that
-the limits give, so those figures are estimates.
+another run. Both levels were laid out at commit baabc7d (the partition's layout and views at
+commit 551eda0 are unchanged since). The partition's whole run is on commit b9fcf9d and the top's
+on commit 71d1440 (README and pending list aside, the files of this commit). The testbench figures
+are from the top's run. Paths through the state memories rest on their typical-only timing view
+and their power on the 2.0 mW per macro that the limits give, so those figures are estimates.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| core clock, setup at SS | 689.6 ps, slack >= 0 | +1.6 ps | +7.9 ps | sign-off, slack |
-| hold at FF (functional) | slack >= 0 | +2.8 ps | +9.3 ps | sign-off, slack |
-| hold in shift mode | slack >= 0 | met | -17.3 ps, one end (open) | sign-off, slack |
-| clock insertion | 380 ps in a partition, 650 ps to any sink | 258 ps alone, 278.5 ps in place | 522.9 ps to any core_clk sink, 409.8 ps for control_clk | sign-off, clocks; `make check-clock-tree` at SS |
-| clock skew | 60 ps in a partition, 120 ps across the block | 35.5 ps alone, 54.7 ps in place | 495.6 ps across the block at SS (open) | sign-off, clocks; `make check-clock-tree` |
-| static IR drop per rail | 0.5% partition, 2.5% top, 3% in all | 0.510% VDD (open) | 17.3% VDD, 14.0% VSS (open) | sign-off, ir (the top's in a run of power and ir alone, after the partition's report existed) |
+| core clock, setup at SS | 689.6 ps, slack >= 0 | +1.8 ps | +10.3 ps | sign-off, slack |
+| hold at FF, both modes | slack >= 0 | +5.6 ps | +9.5 ps | sign-off, slack |
+| clock insertion | 380 ps in a partition, 650 ps to any sink (765 ps control_clk) | 259 ps alone, 280.6 ps in place | 525.0 ps to any core_clk sink, 433.7 ps for control_clk | sign-off, clocks; `make check-clock-tree` at SS |
+| clock skew | 60 ps in a partition, 120 ps across the block | 39.4 ps alone, 58.4 ps in place | 107.3 ps across the block at SS | sign-off, clocks; `make check-clock-tree` |
+| static IR drop per rail | 0.5% partition, 2.5% top, 3% in all | 0.411% VDD, 0.365% VSS | 1.389% VDD, 1.409% VSS | sign-off, ir; `make check-ir-total` (1.80% and 1.77% in all) |
+| power at the workload | | 120.3 mW | 738.5 mW with six partitions | sign-off, power |
+| flat timing across the hierarchy | slack >= 0 | | every chain hop, table path and partition port group met (worst +8.1 ps setup, +36.6 ps hold); the group of all paths fails at the top's own ports (open) | `make check-flat-timing` |
 | SLVT share of cells | at most 35% | 5.0% | 10.6% | `make check-vt` (5.3% in all) |
 | throughput, sustained workload | 0.83 bytes per walker per cycle, 20 per cycle | | 0.932 and 22.36 | testbench `+test=workload` |
 | walk loop | 4 cycles to the macro pins | | held in every run | loop-bound assertion in the RTL |
+| equivalence, last netlist against the RTL | proved | proved in 9 s | proved in 3 s | `make partition-equiv top-equiv` |
 | withdrawn memory shapes | none | none | none | `make check-withdrawn` |
 | outline | 2:1 top, 62% partition at the start | 195.4 x 136.4 um | 642.1 x 321.0 um | sign-off, placement |
-| cells | about 300,000 as placed | 45,804 synthesized, 66,952 placed | 16,323 synthesized, 27,158 placed | sign-off, size and placement |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 93% and 80% | 100% lines and branches; 28 of 30 and 14 of 20 | sign-off, coverage and mutants |
-| DRC, LVS, router markers | none | none | LVS and routing clean, DRC not run (open) | sign-off, drc, lvs, routing |
+| cells | about 300,000 as placed | 45,804 synthesized, 66,807 placed | 16,320 synthesized, 27,489 placed | sign-off, size and placement |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 16 of 20 | 100% lines and branches; 28 of 30 and 15 of 20 | sign-off, coverage and mutants |
+| DRC, LVS, router markers | none beyond a stock block's | none | none | sign-off, drc, lvs, routing |
 
-Six partitions and the top come to 291,147 synthesized cells and 428,870 placed ones with four
+Six partitions and the top come to 291,144 synthesized cells and 428,331 placed ones with four
 walkers per partition. Hold buffers on the registered chain ports, the clock trees and repair add
 about 46% to a partition as placed. Five walkers would give more, so the sizing parameter stays at
 four.
 
 ## Closed and open
 
-The design is **not signed off**. The partition's whole run ended with every check passed but its
-VDD drop (0.510% against 0.5%) and the record of its figures. The top's run left out the DRC deck,
-which needs about two hours at this die size, and fails its static drop by far (17.3%); it is also
-open on gate-level runs from two random power-up states, on one shift-mode hold end and on the
-levels check that rests on the partition's pass. Every open item stands in `signoff/pending` with its figure and cause.
+The partition is **signed off**: its whole run ended in SIGNOFF PASS with every check passed and
+its figures recorded in `runs/signoff.csv`. The top's whole run with `--record` passed every
+check, the DRC deck included, and failed only on the DRC row that was still pending when it
+started; the row is gone, and the top's closing whole run is given below. The RTL froze at commit
+5328076; one change since, at commit bc314b5, arms the partition's loop assertions only after a
+held reset, for the gate-level runs from random power-up states that stopped on them.
 
 Closed:
 
 - Specification, interface, integration notes, design review with both reviews' findings, and
   the throughput note (`doc/`).
-- The RTL, frozen at commit 5328076; a later RTL change needs a reason from a report, a review or
-  a failing test, written in its commit.
-- The reference model and its self-test, the testbench (11 runs, all passing), coverage and the
-  mutant bars at both levels.
-- Layout to GDS at both levels, with the repair round as a scripted stage on the partition's
-  routed database, and the partition's sign-off in every check but the drop and the record.
+- The reference model and its self-test, the testbench (11 runs), coverage and the mutant bars
+  at both levels, and gate-level runs from every start state.
+- Layout to GDS at both levels, each with an ECO round as a scripted stage on its routed
+  database; the top's round balances the clock on extracted wires.
+- Static drop at both levels and in all, clock insertion and skew across the hierarchy,
+  equivalence of both last netlists with their RTL.
 - The scan shift simulation through all 76 chains, the four-state reset simulation, the
-  floorplan, scan and Vt checks, and the withdrawn-shape check, each seen to fail on a bad input.
+  floorplan, scan, Vt, drop-sum and withdrawn-shape checks, each seen to fail on a bad input.
 
-Open:
+Open, each in `signoff/pending` with its figure:
 
-- Partition VDD drop 0.510%: the logic band's core grid is next.
-- Top drop 17.3% on VDD at the middle bottom partition, against 2.19% in the layout tool's own
-  estimate on the placed design: the top's grid does not feed that partition as assumed, not yet
-  diagnosed.
-- Clock skew across the block: 495.6 ps at SS between a register clocked near the root (27.3 ps)
-  and the partitions' deepest sinks (522.9 ps); insertion is within its limits everywhere.
-- Top: the DRC deck on the final layout, the gate-level runs from random power-up states (the
-  partition's lane-turn assertion fires before reset reaches it), one shift-mode hold end and the
-  levels check.
-- The equivalence tool gives no answer on either level since the item hop FIFOs came in (CI lists
-  both steps as open); the sign-off command's own rtl and equiv checks prove both routed levels
-  equal to their RTL and synthesized netlists.
-- Flat timing across the hierarchy: every chain hop and table path meets setup and hold at every
-  corner and mode, but the group of all paths fails at the top's own ports (-61.6 ps setup,
-  -41.6 ps hold), which we read as an artefact of the flat session's mean clock arrival.
-- The summed drop across the levels fails with the top's drop above.
-- `runs/signoff.csv` has no figures yet.
+- Flat timing: the group of all paths fails at the top's own ports (-36.8 ps setup into the
+  dispatcher's input buffer at SS, -13.5 ps hold in function and -33.2 ps in shift on outputs),
+  because the port budgets are set against the mean clock arrival of all registers, which a flat
+  session takes over the partitions' registers too. The top's own sign-off passes every port.
+- The layout's own report at the top reads -149.1 ps of setup on the scan ports, which it times
+  at the functional budgets with `scan_en` free; every functional end meets setup there.
+- Weaknesses found and not yet answered: the mutants that survive at both levels (two of 30 and
+  four of 20 in the partition, two of 30 and five of 20 at the top) have no better test yet; the
+  partition's skew in place (58.4 ps) is within 2 ps of its limit.
+
+See `runs/drop_and_clock_balance.rst` for this round's causes and fixes.
 
 ## Using the repository
 
