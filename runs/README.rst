@@ -122,11 +122,11 @@ so every figure here is an estimate.
      - b9fcf9d
    * - ``drop_and_clock_balance`` (top)
      - top
-     - ECO round, whole sign-off
+     - ECO round, whole sign-off, SIGNOFF PASS
      - +10.3
      - 0
      - +9.5
      - 0
      - 0
      - 3,792 um2 cells
-     - 71d1440
+     - 4db8a6c

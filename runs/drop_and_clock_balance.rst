@@ -134,8 +134,9 @@ Both levels were rebuilt from the changes above and run whole. Excerpts of both 
      - two random starts stopped
      - all pass
 
-The partition's run ended in SIGNOFF PASS. The top's first whole run passed every check, the
-DRC deck included (no marker outside the 14 rules that stock blocks break), and failed only on
-its pending DRC row, which no longer held anything. Flat timing across the hierarchy still
+The partition's run ended in SIGNOFF PASS. The top's first whole run (with ``--record``) passed
+every check, the DRC deck included (no marker outside the 14 rules that stock blocks break), and
+failed only on its pending DRC row, which no longer held anything. The second, with that row
+gone (commit 4db8a6c), ended in SIGNOFF PASS, its figures within 2% of the first's. Flat timing across the hierarchy still
 fails on the top's own ports, by -36.8 ps of setup and -33.2 ps of hold, which the top's own
 run passes; every chain hop and table path meets it.

@@ -13,11 +13,11 @@ layout uses a withdrawn 256-word memory.
 ## Targets and results
 
 Figures come from the sign-off command's whole runs on the final layouts, unless a row names
-another run. Both levels were laid out at commit baabc7d (the partition's layout and views at
-commit 551eda0 are unchanged since). The partition's whole run is on commit b9fcf9d and the top's
-on commit 71d1440 (README and pending list aside, the files of this commit). The testbench figures
-are from the top's run. Paths through the state memories rest on their typical-only timing view
-and their power on the 2.0 mW per macro that the limits give, so those figures are estimates.
+another run. Both levels were laid out at commit baabc7d (the partition's layout and views are
+those of commit 551eda0). The partition's whole run is on commit b9fcf9d and the top's on commit
+4db8a6c. The testbench figures are from the top's run. Paths through the state memories rest on
+their typical-only timing view and their power on the 2.0 mW per macro that the limits give, so
+those figures are estimates.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
@@ -45,12 +45,12 @@ four.
 
 ## Closed and open
 
-The partition is **signed off**: its whole run ended in SIGNOFF PASS with every check passed and
-its figures recorded in `runs/signoff.csv`. The top's whole run with `--record` passed every
-check, the DRC deck included, and failed only on the DRC row that was still pending when it
-started; the row is gone, and the top's closing whole run is given below. The RTL froze at commit
-5328076; one change since, at commit bc314b5, arms the partition's loop assertions only after a
-held reset, for the gate-level runs from random power-up states that stopped on them.
+Both levels are **signed off**: the partition's whole run and the top's whole run each ended in
+SIGNOFF PASS, with their figures recorded in `runs/signoff.csv` (excerpts in
+`runs/signoff_match_partition.txt` and `runs/signoff_match_engine.txt`). The top's levels check
+rests on the partition's pass, on the same GDS and RTL. The RTL froze at commit 5328076; one
+change since, at commit bc314b5, arms the partition's loop assertions only after a held reset,
+for the gate-level runs from random power-up states that stopped on them.
 
 Closed:
 
