@@ -73,9 +73,14 @@ Open, each in `signoff/pending` with its figure:
   session takes over the partitions' registers too. The top's own sign-off passes every port.
 - The layout's own report at the top reads -149.1 ps of setup on the scan ports, which it times
   at the functional budgets with `scan_en` free; every functional end meets setup there.
-- Weaknesses found and not yet answered: the mutants that survive at both levels (two of 30 and
-  four of 20 in the partition, two of 30 and five of 20 at the top) have no better test yet; the
-  partition's skew in place (58.4 ps) is within 2 ps of its limit.
+
+Weaknesses found and not yet answered, which no check fails:
+
+- The mutants that survive at both levels (two of 30 and four of 20 in the partition, two of 30
+  and five of 20 at the top, mostly reset constants and credit logic) have no better test yet.
+- The partition's skew in place (58.4 ps) is within 2 ps of its limit.
+- The top's drop analysis reads a partition's current at its supply pin pieces, which assumes
+  the partition's own grid joins them; the partition's own run covers that grid.
 
 See `runs/drop_and_clock_balance.rst` for this round's causes and fixes.
 
