@@ -26,7 +26,9 @@ $(eval $(call netlist_rule,$(TOP),$(TOP_DIR)))
 
 .PHONY: test checks-bad check-floorplan-partition check-floorplan-top check-reports-partition check-reports-top \
   check-vt check-withdrawn-top check-flat-timing check-clock-tree check-ir-total signoff signoff-partition-levels \
-  signoff-top-levels signoff-run-partition signoff-run-top signoff-checks handoff handoff-partition handoff-top
+  signoff-top-levels signoff-run-partition signoff-run-top signoff-checks handoff handoff-partition handoff-top \
+  handoff-notes handoff-pin-order handoff-pin-order-committed handoff-check handoff-check-partition handoff-check-top \
+  handoff-check-bad
 
 # CI
 test:
@@ -166,11 +168,13 @@ signoff-checks:
 
 # HAND-OFF
 # The views of each level as they stand, whether or not the level is signed off yet, named
-# after the level.
+# after the level, with the top's pin order and the notes that the chip needs.
 HANDOFF_DIR := build/handoff
 PARTITION_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/views/$(PARTITION)_$(corner).lib)
 TOP_VIEW_LEF := $(TOP_DIR)/views/$(TOP).lef
 TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(TOP)_$(corner).lib)
+HANDOFF_NOTES := doc/integration.rst doc/interface.rst doc/throughput.rst
+PIN_ORDER := doc/$(TOP)_pins.txt
 
 # Arguments: level, GDS, netlist, SPEF.
 define handoff_copy
@@ -182,7 +186,11 @@ cp $(4) $(HANDOFF_DIR)/$(1)/$(1).spef
 for mode in func shift; do cp constraints/$(1)/$$mode.sdc $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; done
 endef
 
-handoff: handoff-partition handoff-top
+handoff: handoff-partition handoff-top handoff-notes
+	$(MAKE) handoff-check
+	cd $(HANDOFF_DIR) && { git -C $(CURDIR) log -1 --format='commit %H'; \
+	  git -C $(CURDIR) status --porcelain --untracked-files=no | sed 's/^/changed /'; \
+	  find . -type f ! -name manifest.txt | sort | xargs sha256sum; } > manifest.txt
 
 handoff-partition: $(PARTITION_DIR)/6_final.gds $(PARTITION_LAST_NETLIST) $(PARTITION_DIR)/$(PARTITION_LAST_STAGE).spef \
   $(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/views/$(corner).done)
@@ -190,12 +198,81 @@ handoff-partition: $(PARTITION_DIR)/6_final.gds $(PARTITION_LAST_NETLIST) $(PART
 	cp $(PARTITION_DIR)/views/$(PARTITION).lef $(PARTITION_VIEW_LIBS) $(HANDOFF_DIR)/$(PARTITION)/
 
 handoff-top: $(TOP_DIR)/6_final.gds $(TOP_LAST_NETLIST) $(TOP_DIR)/$(TOP_LAST_STAGE).spef \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(corner).done)
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(corner).done) scripts/pin_order.py
 	$(call handoff_copy,$(TOP),$(TOP_DIR)/6_final.gds,$(TOP_LAST_NETLIST),$(TOP_DIR)/$(TOP_LAST_STAGE).spef)
 	missing=0; \
 	for view in $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS); do \
 	  if [ -f $$view ]; then cp $$view $(HANDOFF_DIR)/$(TOP)/; else echo "missing $$view"; missing=1; fi; \
 	done; \
 	exit $$missing
+	scripts/pin_order.py $(HANDOFF_DIR)/$(TOP)/$(TOP).lef $(TOP) $(HANDOFF_DIR)/$(TOP)/$(notdir $(PIN_ORDER))
+
+handoff-notes: $(HANDOFF_NOTES)
+	rm -rf $(HANDOFF_DIR)/doc
+	mkdir -p $(HANDOFF_DIR)/doc
+	cp $^ $(HANDOFF_DIR)/doc/
+
+# The committed pin order must be the one that the LEF gives. After a new top layout, take the
+# built one with make handoff-pin-order and commit it.
+handoff-pin-order:
+	cp $(HANDOFF_DIR)/$(TOP)/$(notdir $(PIN_ORDER)) $(PIN_ORDER)
+
+handoff-pin-order-committed:
+	diff -u $(PIN_ORDER) $(HANDOFF_DIR)/$(TOP)/$(notdir $(PIN_ORDER)) \
+	  || { echo "FAIL the committed $(PIN_ORDER) differs from the built one (make handoff-pin-order)"; exit 1; }
+
+# HAND-OFF CHECK
+# Each level's own timing on its final layout, one session a corner, against which the views
+# are checked.
+HANDOFF_CHECK_DIR := build/handoff_check
+HANDOFF_TOLERANCE := 2.0
+HANDOFF_TIMING_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_CORNER=$* HANDOFF_REPORT=$@.partial $(LAYOUT_RUN) \
+  -log $(@:.txt=.log) scripts/handoff_timing.tcl > /dev/null || { tail -20 $(@:.txt=.log); exit 1; }
+
+$(HANDOFF_CHECK_DIR)/$(PARTITION)_%.txt: $(PARTITION_DIR)/$(PARTITION_LAST_STAGE).odb \
+  $(PARTITION_DIR)/$(PARTITION_LAST_STAGE).spef $(FUNC_SDC) scripts/handoff_timing.tcl
+	@mkdir -p $(dir $@)
+	HANDOFF_DB=$(PARTITION_DIR)/$(PARTITION_LAST_STAGE).odb HANDOFF_SPEF=$(PARTITION_DIR)/$(PARTITION_LAST_STAGE).spef \
+	  HANDOFF_SDC=$(FUNC_SDC) HANDOFF_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(HANDOFF_TIMING_RUN)
+	mv $@.partial $@
+
+$(HANDOFF_CHECK_DIR)/$(TOP)_%.txt: $(TOP_DIR)/$(TOP_LAST_STAGE).odb $(TOP_DIR)/$(TOP_LAST_STAGE).spef \
+  $(TOP_FUNC_SDC) $(PARTITION_VIEW_DIR)/$(PARTITION)_%.lib scripts/handoff_timing.tcl
+	@mkdir -p $(dir $@)
+	HANDOFF_DB=$(TOP_DIR)/$(TOP_LAST_STAGE).odb HANDOFF_SPEF=$(TOP_DIR)/$(TOP_LAST_STAGE).spef \
+	  HANDOFF_SDC=$(TOP_FUNC_SDC) HANDOFF_MACRO_LIBS=$(PARTITION_VIEW_DIR)/$(PARTITION)_$*.lib $(HANDOFF_TIMING_RUN)
+	mv $@.partial $@
+
+HANDOFF_PARTITION_TIMING := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK_DIR)/$(PARTITION)_$(corner).txt)
+HANDOFF_TOP_TIMING := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK_DIR)/$(TOP)_$(corner).txt)
+
+# The partition is routed on M2 to M6 with its supply pins on M6, and the top's signals stay on
+# M7 and below under its M8 and M9 supply mesh.
+handoff-check: $(HANDOFF_PARTITION_TIMING) $(HANDOFF_TOP_TIMING)
+	$(MAKE) -k handoff-check-partition handoff-check-top handoff-pin-order-committed
+
+handoff-check-partition:
+	scripts/check_handoff.py $(PARTITION) $(HANDOFF_DIR)/$(PARTITION) --timing $(HANDOFF_CHECK_DIR) \
+	  --signal-top 6 --supply-layers M6 --tolerance $(HANDOFF_TOLERANCE)
+
+handoff-check-top:
+	scripts/check_handoff.py $(TOP) $(HANDOFF_DIR)/$(TOP) --timing $(HANDOFF_CHECK_DIR) \
+	  --signal-top 7 --supply-layers M8 M9 --pin-order $(PIN_ORDER) --tolerance $(HANDOFF_TOLERANCE)
+
+# The check must fail on a copy of the top's views with one fault of each kind.
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+
+handoff-check-bad: $(HANDOFF_TOP_TIMING)
+	tests/cases/handoff/make_bad_input.py $(HANDOFF_DIR)/$(TOP) $(HANDOFF_CHECK_DIR) $(HANDOFF_BAD_DIR)
+	! scripts/check_handoff.py $(TOP) $(HANDOFF_BAD_DIR)/$(TOP) --timing $(HANDOFF_BAD_DIR)/timing \
+	  --signal-top 7 --supply-layers M8 M9 --pin-order $(PIN_ORDER) --tolerance $(HANDOFF_TOLERANCE) \
+	  > $(HANDOFF_BAD_DIR)/check.log
+	grep -E '^FAIL netlist ports: .*segment_data is input 256 in the LEF and input 255 here' $(HANDOFF_BAD_DIR)/check.log
+	grep -E '^FAIL slow Liberty ports: .*record_ready is output 1 in the LEF and input 1 here' $(HANDOFF_BAD_DIR)/check.log
+	grep -E '^FAIL signal pin layers: segment_valid on M8' $(HANDOFF_BAD_DIR)/check.log
+	grep -E '^FAIL pin order: .*edge W: order does not follow' $(HANDOFF_BAD_DIR)/check.log
+	grep -E '^FAIL slow clock insertion: rise latest' $(HANDOFF_BAD_DIR)/check.log
+	grep -E '^FAIL fast port timing: .*record_valid latest output' $(HANDOFF_BAD_DIR)/check.log
+	grep -E '^FAIL withdrawn shapes: .*fakeram_256x64' $(HANDOFF_BAD_DIR)/check.log
 
 include tools/equiv.mk

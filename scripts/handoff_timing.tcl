@@ -1,0 +1,115 @@
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set corner $::env(HANDOFF_CORNER)
+set code [dict get {slow SS typical TT fast FF} $corner]
+set report_file $::env(HANDOFF_REPORT)
+
+# LIBRARIES
+define_corners $corner
+foreach vt {LVT SLVT} {
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+}
+read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${code}_nldm_220123.lib
+read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${code}_nldm_220122.lib.gz
+foreach macro_lib $::env(HANDOFF_MACRO_LIBS) {
+  read_liberty -corner $corner $macro_lib
+}
+
+# FINAL LAYOUT
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
+
+# CONSTRAINTS
+# The functional constraints as the views were written from, with no input drivers.
+set ::env(TIMING_VIEW) 1
+set source [open $::env(HANDOFF_SDC)]
+set lines [split [read $source] "\n"]
+close $source
+set sdc_file [file rootname $report_file].sdc
+set sdc [open $sdc_file w]
+foreach line $lines {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $sdc $line
+  }
+}
+close $sdc
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# MEASURING CONDITIONS
+# Every port is timed from the clock edge at the clock pin, with no outside delay, so the
+# slack of a path from or to a port gives the port's own requirement. Slews and the load sit
+# on the views' table points or between them, and the comparison reads the tables there.
+set clock_port [get_ports clk]
+set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
+set period [get_property [get_clocks core_clk] period]
+set clock_slew 20
+set data_slew 20
+set load 4
+set_input_transition $clock_slew $clock_port
+set_input_transition $data_slew [get_ports $data_inputs]
+set_load $load [all_outputs]
+set_input_delay 0 -clock core_clk [get_ports $data_inputs]
+set_output_delay 0 -clock core_clk [all_outputs]
+
+# A timing model carries no clock uncertainty, so the chip adds its own margins at its level.
+set_clock_uncertainty 0 [all_clocks]
+
+set report [open $report_file w]
+puts $report "CONDITIONS corner $corner period $period clock_slew $clock_slew data_slew $data_slew load $load"
+
+proc worst_path {kind direction port} {
+  set paths [find_timing_paths -path_delay $kind -$direction [get_ports $port] -unique_paths_to_endpoint]
+  if {![llength $paths]} {
+    return {}
+  }
+  return [lindex $paths 0]
+}
+
+# Arrival at the path's end. Every clock has an edge at time zero at the clock pin, and the
+# worst path of each kind is launched there.
+proc path_delay {path} {
+  return [get_property $path arrival]
+}
+
+# INPUTS
+foreach port $data_inputs {
+  set late [worst_path max from $port]
+  set early [worst_path min from $port]
+  set setup [expr {[llength $late] ? [format %.2f [expr {$period - [get_property $late slack]}]] : "none"}]
+  set hold [expr {[llength $early] ? [format %.2f [expr {-[get_property $early slack]}]] : "none"}]
+  puts $report "INPUT $port setup $setup hold $hold"
+}
+
+# OUTPUTS
+# The views give clock-to-output and insertion without the variation derates, which the chip
+# applies to the view's arcs as it does to any cell. Input constraints keep the block's derates.
+unset_timing_derate
+foreach port [lmap port [all_outputs] {get_full_name $port}] {
+  set late [worst_path max to $port]
+  set early [worst_path min to $port]
+  set latest [expr {[llength $late] ? [format %.2f [path_delay $late]] : "none"}]
+  set earliest [expr {[llength $early] ? [format %.2f [path_delay $early]] : "none"}]
+  puts $report "OUTPUT $port max $latest min $earliest"
+}
+
+# CLOCK INSERTION
+# Latest and earliest clock arrival at any sink, counting a macro's own insertion from its view
+foreach clock [all_clocks] {
+  with_output_to_variable text {report_clock_latency -include_internal_latency -digits 2 -clock $clock}
+  set edge ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(rise|fall) -> } $line -> edge]} {
+      continue
+    }
+    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> earliest latest]} {
+      puts $report "CLOCK [get_name $clock] $edge earliest $earliest latest $latest"
+    }
+  }
+}
+close $report
+puts "HANDOFF TIMING: $report_file written"
