@@ -2,36 +2,85 @@
 Match engine integration notes
 =================================
 
-The match engine (``match_engine``) is one hard block with six placements of one hardened
-partition (``match_partition``) inside it. The chip carries two engines, and each is dropped in as
-delivered. It runs on one clock pin (``clk``, 1.45 GHz) and divides its own 725 MHz control clock
-from it. Segments enter on the west edge, records and state returns leave on the east edge, and
-AXI4-Lite, clock, resets and scan sit on the south edge. What the ports do is given in *Match
-engine interface*, and the design behind them in *Match engine specification*.
+The match engine (``match_engine``) is one hard block, 642.06 x 321.03 um, with six placements of
+one hardened partition (``match_partition``) inside it. The chip carries two engines, and each is
+dropped in as delivered. It runs on one clock pin (``clk``, 1.45 GHz) and divides its own 725 MHz
+control clock from it. Segments enter on the west edge, records and state returns leave on the
+east edge, and AXI4-Lite, clock, resets and scan sit on the south edge. What the ports do is given
+in *Match engine interface*, and the design behind them in *Match engine specification*.
 
-Hand-off views
+Unless a line names another run, the figures below come from ``make handoff`` on the build of
+commit 6f853ad, whose layouts are those of commit baabc7d (the partition's of commit 551eda0), and
+the clock and drop figures from the sign-off runs of commit b9fcf9d (partition) and 4db8a6c
+(top). They must be read again from the same places after each new layout.
+
+Two engines on one chip
+=======================
+
+The abstract covers the whole outline with obstructions on M1 to M9, so nothing of the chip is
+placed or routed over an engine. Every signal pin lies on the outline, 0.07 to 0.084 um deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 54
+
+   * - edge
+     - pins
+     - span
+     - faces
+   * - west
+     - 346
+     - y 103.1 to 252.3 um, M4 and M6
+     - the reassembly block, which sends segments and their saved state
+   * - east
+     - 180
+     - y 83.2 to 272.1 um, M4 and M6
+     - the consumer of the match records and state returns
+   * - south
+     - 272
+     - x 125.7 to 563.0 um, M5, and ``clk`` on M7 at x 321.04 um
+     - the clock root, the AXI4-Lite master, the resets and the scan controller
+   * - north
+     - 0
+     -
+     - nothing. The edge carries no pin.
+
+We suggest placing the two engines one above the other, the lower one at R0 and the upper one
+mirrored about the x axis (MX). The south edges then face each other across one channel that
+carries the clock root to both ``clk`` pins, the AXI4-Lite bus and the test signals, and both
+engines keep their segment inputs on the west and their records on the east. Mirroring about x
+keeps every M9 strap of both engines at the same x, so one chip grid above them serves both. The
+outline is a whole number of rows (1,189 of 0.27 um), so a mirrored engine placed on a row
+boundary stays on the row grid.
+
+The channel must hold the 2 x 272 south pins on M5 at 0.48 um and the clock root on M7 between
+the two ``clk`` pins. The chip's cells must keep off the pin spans of every edge, so that its router
+can reach each pin straight from outside. We have not placed two engines in a chip, so no spacing
+or keep-out has been checked by a run. The exact places, layers and order of every pin are in the
+pin order file below.
+
+Hand-off files
 ==============
 
-``make handoff`` builds the views of both levels from the last routed database of each, and copies
-them into ``build/handoff/<level>/``. The chip needs the top's views. The partition's views are
-delivered because the top's timing and abstracts are built on them.
+``make handoff`` copies the views of both levels from the final database of each, writes the top's
+pin order, copies these notes and then runs the hand-off check. It leaves in ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - view
-     - ``match_engine``
-     - ``match_partition``
-   * - GDS
+     - ``match_engine/``
+     - ``match_partition/``
+   * - GDS (the top's holds the partitions)
      - ``match_engine.gds``
      - ``match_partition.gds``
    * - LEF abstract
      - ``match_engine.lef``
      - ``match_partition.lef``
-   * - Liberty (slow, typical, fast)
-     - ``match_engine_<corner>.lib``
-     - ``match_partition_<corner>.lib``
+   * - Liberty, slow, typical and fast
+     - ``match_engine_slow.lib``, ``match_engine_typical.lib``, ``match_engine_fast.lib``
+     - ``match_partition_slow.lib``, ``match_partition_typical.lib``, ``match_partition_fast.lib``
    * - netlist
      - ``match_engine.v``
      - ``match_partition.v``
@@ -41,95 +90,167 @@ delivered because the top's timing and abstracts are built on them.
    * - constraints per mode
      - ``match_engine_func.sdc``, ``match_engine_shift.sdc``
      - ``match_partition_func.sdc``, ``match_partition_shift.sdc``
+   * - pin order
+     - ``match_engine_pins.txt``
+     -
 
-``make handoff-partition`` and ``make handoff-top`` build one level each. The top does not yet
-write its own LEF and Liberty views, so ``make handoff-top`` copies the rest and then fails,
-naming each missing view. Figures in the Liberty views that rest on the macro's typical-only
-timing view are estimates.
+The folder ``doc/`` holds these notes, *Match engine interface* and *Throughput and
+state-to-macro mapping*, which gives the state-to-bank mapping and the conflict rate.
+``manifest.txt`` gives the commit of the build and a checksum of every file, and is written only
+when the check passes. The chip needs the top's views. The partition's views come along because
+the top's timing and abstract are built on them.
 
-Pins
-====
+Each Liberty view is written in a session of its own corner, from the functional constraints
+without their ``set_driving_cell`` lines, because a driver on the clock port would count into every
+arc. The views carry no clock uncertainty. Setup and hold at the inputs include the block's own
+variation derates, while clock-to-output and the clock's insertion are given without them, so the
+chip derates those arcs as it does its own cells. Figures that run through the state macros rest
+on their typical-only timing view and are estimates.
 
-.. list-table::
+Pin order
+---------
+
+``scripts/pin_order.py`` writes ``match_engine_pins.txt`` from the top's LEF. Each line gives a pin,
+its direction, its edge, its layer, the centre of its shape in um and its place along the edge,
+counted from the west end of the south and north edges and from the south end of the west and east
+edges. The committed copy is ``doc/match_engine_pins.txt``, and ``make handoff`` fails when it
+differs from the one that it builds. After a new top layout, ``make handoff-pin-order`` takes the
+built file, which is then committed.
+
+Hand-off check
+--------------
+
+``scripts/check_handoff.py`` checks each level's folder. A missing file, an unparsed line or an arc
+that only one side has fails the check.
+
+* The LEF's pins, the netlist's ports and each Liberty view's pins agree in name, direction and
+  width, and both supplies are present.
+* Every signal shape of the top's LEF lies on M7 or below and every supply shape on M8 or M9. In
+  the partition both lie on M6 or below.
+* Every line of the pin order file agrees with the LEF in direction, layer, centre and edge, and
+  the order along each edge follows the coordinates.
+* At each corner the setup and hold at every input and the earliest and latest clock-to-output at
+  every output agree with the level's own timing of its final layout within 2.0 ps.
+* The latest and earliest clock insertion of each view agree with the layout's within the same
+  2.0 ps.
+* No file of the folder names a withdrawn memory shape.
+
+The layout's own figures come from ``scripts/handoff_timing.tcl``, one session a corner on the final
+database and its parasitics. It times every port from the clock edge at ``clk`` with no outside
+delay, 20 ps of slew on every input and 4 fF on every output, and reads the insertion at every
+register and macro clock pin with a macro's own insertion from its view. The check reads each
+Liberty table at the same slews and load. Both sides come from the same layout and the same timing
+engine, so what is left is the tables' linear interpolation between their points and the
+difference between the view session's own extraction and the final parasitics. That came to at
+most 1.23 ps at the partition. We allow 2.0 ps, which is 0.3% of the period and a tenth of the
+setup uncertainty.
+
+``make handoff-check-bad`` runs the check on a copy of the top's views with one fault of each kind
+(``tests/cases/handoff/make_bad_input.py``) and fails unless each is reported: a port of the wrong
+width in the netlist, a pin of the wrong direction, a signal pin on M8, two pins out of order, the
+slow view's insertion 40 ps short, an output 25 ps later in the layout than in its view, and an
+instance of a withdrawn shape.
+
+.. list-table:: Hand-off check on the current build
    :header-rows: 1
-   :widths: 12 18 70
+   :widths: 34 33 33
 
-   * - edge
-     - layers
-     - pins, in order
-   * - west
-     - M4 and M6
-     - ``segment_valid``, ``segment_ready``, ``segment_first``, ``segment_last``,
-       ``segment_bytes``, ``segment_flow``, ``segment_header``, ``segment_data``, each bus from
-       bit 0 up. The pins alternate north and south of the middle channel, level with the beat
-       pins of the west partitions, and alternate between M4 and M6 in pairs.
-   * - east
-     - M4 and M6
-     - ``record_valid``, ``record_ready``, ``record_data``, ``state_valid``, ``state_ready``,
-       ``state_flow``, ``state_data``, arranged as on the west edge and level with the item pins
-       of the east partitions.
-   * - south, centre
-     - M7
-     - ``clk``, at the centre of the edge
-   * - south, west of ``clk``
-     - M5
-     - the AXI4-Lite pins from west to east in the order AW (``awvalid``, ``awready``,
-       ``awaddr``), W (``wvalid``, ``wready``, ``wstrb``, ``wdata``), B (``bvalid``, ``bready``,
-       ``bresp``), AR (``arvalid``, ``arready``, ``araddr``), R (``rvalid``, ``rready``,
-       ``rresp``, ``rdata``), ending 4 um west of ``clk``, 0.48 um apart
-   * - south, east of ``clk``
-     - M5
-     - ``rst_n``, ``control_rst_n``, ``control_phase``, ``test_mode``, ``scan_en``, from 4 um east
-       of ``clk``, 0.48 um apart
-   * - south, under each column
-     - M5
-     - ``scan_in[k]``, ``scan_out[k]`` pairs of the two partitions of the column, from 12 um east
-       of the column's centre, 0.48 um apart. The middle column also carries the top's chains 72
-       to 75.
+   * - item
+     - ``match_partition``
+     - ``match_engine``
+   * - ports and supplies
+     - 45 ports agree
+     - 40 ports agree
+   * - pin layers
+     - pass
+     - pass
+   * - pin order
+     -
+     - 798 pins agree
+   * - port timing, every corner
+     - 2,168 arcs, at most 1.23 ps apart
+     - fails at five AXI4-Lite outputs (below)
+   * - clock insertion, every corner
+     - pass
+     - pass
+   * - withdrawn shapes
+     - none
+     - none
 
-The LEF in the hand-off gives the exact places. The floorplan script places every port by query
-and fails when a port is left over.
+The top's view gives the AXI4-Lite ready and valid outputs (``s_axi_arready``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_rvalid``) an earliest clock-to-output that is later than
+the layout's: by 5 to 15 ps at the slow corner, 9 to 27 ps at typical and 22 to 34 ps at the fast
+corner (``s_axi_arready``, 312.15 ps in the view against 278.02 ps). ``s_axi_rvalid``'s latest is
+6.2 ps short at the slow corner. These outputs are launched by ``control_clk`` registers and by the
+control reset register on ``core_clk``, so the view is optimistic for the chip's hold on them by up to
+34 ps. Until the view is mended, the chip should time those five outputs with 34 ps less of
+earliest clock-to-output than the view gives, or from the top's netlist and parasitics.
 
 Clock
 =====
 
-The clock root enters at ``clk`` in the centre of the south edge. The top's tree runs up an M7
-trunk to the middle channel, where each column's pair of partition clock pins shares one tap. The
-divider takes the clock straight from the pin, and ``control_clk`` follows the divider register,
+The clock root enters at ``clk`` on M7 in the centre of the south edge. The top's tree runs up an
+M7 trunk to the middle channel, where each column's pair of partition clock pins shares one tap.
+The divider takes the clock straight from the pin, and ``control_clk`` follows the divider register,
 its buffer and the test clock mux.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+The insertion caps are there to balance the block with its neighbours on the chip's root.
+The clock tree check across the hierarchy (``make check-clock-tree``, without derates, with the
+constraints' BUFx2 driving ``clk``) reads:
 
-   * - limit
-     - value
-     - measured
-   * - insertion, ``clk`` pin to any ``core_clk`` sink
+.. list-table:: Insertion from the ``clk`` pin, clock tree check on the sign-off runs
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - clock
+     - limit
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, latest sink
      - 650 ps
      - 525.0 ps
-   * - insertion, ``clk`` pin to any ``control_clk`` sink
+     - 392.7 ps
+     - 319.7 ps
+   * - ``control_clk``, latest sink
      - 765 ps
      - 433.7 ps
-   * - top's share, ``clk`` pin to the partition clock pins
-     - 270 ps
-     - 244.4 ps (525.0 less 280.6)
-   * - partition's share, clock pin to any sink
+     - 309.7 ps
+     - 238.4 ps
+   * - ``core_clk`` skew across the block
+     - 120 ps
+     - 107.3 ps
+     - 80.6 ps
+     - 67.1 ps
+   * - partition, pin to latest sink
      - 380 ps
      - 280.6 ps
+     - 208.6 ps
+     - 170.4 ps
    * - skew within a partition
      - 60 ps
      - 58.4 ps
-   * - skew across the block
-     - 120 ps
-     - 107.3 ps
+     - 41.7 ps
+     - 34.1 ps
 
-The figures are at the slow corner, from the clock tree check across the hierarchy on the final
-layouts of both levels, and rest on the macro's typical-only view. The divider's register is
-counted as part of ``control_clk``'s tree, not as a ``core_clk`` sink. The top's registers are
-clocked about 30 ps ahead of the partitions' mean register arrival, and the right column's
-partition pins one delay cell later than the others, for the table requests. The constraints give every port delay against the mean arrival of
-its clock at the block's registers, so the chip times its side of each port from that point.
+The top's Liberty gives the insertion as a function of the slew at ``clk``, and the chip reads it
+there. At 20 ps of slew the latest sink is at 492.96 ps (SS), 371.83 ps (TT) and 303.43 ps (FF) for
+a rising clock, and over the table's 0 to 318.5 ps of slew it runs from 487.2 to 523.8 ps at SS.
+The clock tree check reads more because its BUFx2 driver adds its own delay and slew. The earliest
+sink of the view, 0.28 ps at SS, is the divider's register next to the pin, which the clock tree
+check counts as part of ``control_clk``'s tree. The partition's own Liberty gives 283.74 ps (SS),
+211.27 ps (TT) and 171.37 ps (FF) from its pin at 20 ps. These view figures are from the hand-off
+check on the current build, and they rest on the macro's typical-only view.
+
+The top's registers are clocked about 30 ps ahead of the partitions' mean register arrival, and the
+right column's partition pins one delay cell later than the others, for the table requests.
+
+Port budgets
+============
+
+The constraints give every port delay against the mean arrival of its clock over all the block's
+registers, those of the partitions included, because the chip balances the block on its mean sink
+arrival. The chip times its side of each port from that point.
 
 .. list-table:: Port budgets (outside the block)
    :header-rows: 1
@@ -156,6 +277,10 @@ its clock at the block's registers, so the chip times its side of each port from
      - 2 ns
      - 0 ps
 
+In the layouts of this build the top's own constraints still take the mean over the top's
+registers alone, and flat timing across the hierarchy fails at the top's ports against the mean
+over every register (README, open items).
+
 control_phase and the AXI4-Lite master
 ======================================
 
@@ -174,6 +299,53 @@ is high in the core cycle that ends on a rising edge of ``control_clk``.
   divider is held.
 * Every AXI ready and valid output is low while the control domain is in reset, and for four core
   cycles after the divider restarts, so no transfer is taken or answered then.
+
+AXI4-Lite registers
+===================
+
+The registers are 32 bits wide on ``control_clk``. Their fields and responses are given in *Match
+engine interface*, section AXI4-Lite registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 25 10 53
+
+   * - offset
+     - name
+     - access
+     - use
+   * - 0x0000
+     - ``IDENTITY``
+     - RO
+     - 0x504D_0001
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - table access busy, core in reset, last table access in error
+   * - 0x0008
+     - ``DROPPED_BEATS``
+     - RO
+     - beats dropped by the dispatcher
+   * - 0x0010
+     - ``TABLE_ADDRESS``
+     - RW
+     - word address and readback partition
+   * - 0x0014
+     - ``TABLE_DATA_LOW``
+     - RW
+     - low half of the word to write
+   * - 0x0018
+     - ``TABLE_DATA_HIGH``
+     - WO
+     - high half, and the broadcast write
+   * - 0x001C
+     - ``TABLE_READ_LOW``
+     - RO
+     - starts a readback and returns the low half
+   * - 0x0020
+     - ``TABLE_READ_HIGH``
+     - RO
+     - high half of the last readback
 
 Resets
 ======
@@ -233,23 +405,54 @@ and Continuation filter, and the address map in *Match engine interface*, sectio
 space. The testbench's master loaded the workload image of 2,059 words in 45,346 core cycles. A
 table write during traffic is allowed, and a walker then sees the old word or the new one.
 
+Test
+====
+
+In shift mode ``test_mode`` and ``scan_en`` are high and ``scan_clk`` (10 ns) runs on ``clk``. The
+control domain then takes ``clk`` through the clock mux, and every clock gate is transparent. The
+76 chains are on ``scan_in`` and ``scan_out``: bit ``12p + c`` is chain ``c`` of partition ``p``,
+bits 72 to 74 the top's core-domain chains and bit 75 its control-domain chain. Each chain holds
+fewer than 2,000 flops. In functional mode both ``test_mode`` and ``scan_en`` must be held low.
+
 Power
 =====
 
 The block has one supply pair (VDD and VSS) at 0.63 V at the slow corner. The partitions carry
 their grid on M1, M2, M5 and M6, with supply pins on M6. The top adds M7 straps over the
 partitions and an M8 and M9 mesh, wider over the two macro bands along the north and south edges.
+The top's LEF gives VDD and VSS as 60 M9 straps each, 2 um wide and 10.8 um apart, with VSS 5.4 um
+east of VDD. The chip's supply joins these straps on M9, and M8 lies inside the obstruction.
 
 The static IR-drop limit of 3% per rail is shared between the levels: 0.5% to the partition and
-2.5% to the top. The top's share assumes an ideal supply at modeled bumps: one 16 um pad every
-50 um per rail on the M9 straps, with VSS half a pitch off VDD in both directions. A chip grid that
-feeds the block more sparsely than that must be checked again. The SRAM current is taken as
-2.0 mW per macro, 192 mW for the 96 macros. At the workload the block draws 738.5 mW at the
-typical corner, 120.3 mW of it in each partition. The static drop measured on the final layouts
-is 0.411% (VDD) and 0.365% (VSS) in a partition and 1.389% and 1.409% at the top, 1.80% and
-1.77% in all. The partition's LEF writes each M6 supply strap as 5.4 um pieces, one for each of
-the top's M7 straps, so that a drop analysis above it draws the partition's current where the
-straps take it. A chip-level analysis should read the pins the same way.
+2.5% to the top. The top's analysis assumes an ideal supply at modeled bumps, one 16 um pad every
+50 um per rail on the M9 straps, with VSS half a pitch off VDD in both directions
+(``scripts/bump_sources.py``). A chip grid that feeds the block more sparsely than that must be
+checked again. The SRAM current is taken as 2.0 mW per macro, 192 mW for the 96 macros.
+
+.. list-table:: Static drop, sign-off runs (``runs/ir_total.txt``)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - rail
+     - partition
+     - top
+     - sum
+     - left for the chip
+   * - VDD
+     - 0.411%
+     - 1.389%
+     - 1.800%
+     - 1.200%
+   * - VSS
+     - 0.365%
+     - 1.409%
+     - 1.774%
+     - 1.226%
+
+The top uses 1.389% and 1.409% of its 2.5%. At the workload the block draws 738.5 mW at the typical
+corner, 120.3 mW of it in each partition. The partition's LEF writes each M6 supply strap as 5.4 um
+pieces, one for each of the top's M7 straps, so that a drop analysis above it draws the partition's
+current where the straps take it.
 
 Layers
 ======
@@ -268,21 +471,15 @@ Layers
    * - M8 and M9
      - power only
 
-Test
-====
+What the views estimate
+=======================
 
-In shift mode ``test_mode`` and ``scan_en`` are high and ``scan_clk`` (10 ns) runs on ``clk``. The
-control domain then takes ``clk`` through the clock mux, and every clock gate is transparent. The
-76 chains are on ``scan_in`` and ``scan_out``: bit ``12p + c`` is chain ``c`` of partition ``p``,
-bits 72 to 74 the top's core-domain chains and bit 75 its control-domain chain. Each chain holds
-fewer than 2,000 flops. In functional mode both ``test_mode`` and ``scan_en`` must be held low.
-
-Open items
-==========
-
-The following are open at the time of writing: see the README for their current figures.
-
-* Flat timing across the hierarchy fails at the top's own ports against the mean clock arrival
-  that a flat session takes over every register; the top's own sign-off meets them.
-* The top's own LEF and Liberty views are written by ``make handoff`` but not checked by a
-  level above.
+* The state macros have a typical-only timing view, read at every corner with a 10% derate, so
+  every path through them and their power are estimates.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted
+  no device.
+* The DRC deck ran on a sample of windows, 56 of 280 in the partition and 429 of 2,145 at the top
+  in the last runs, and left out the rules that stock blocks break.
+* The Liberty views hold the block's timing at the functional mode only. Shift mode is timed by
+  the netlist, the parasitics and ``match_engine_shift.sdc``.
+* The insertion and port figures above were not checked against a chip-level session.
