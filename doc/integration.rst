@@ -420,7 +420,7 @@ Power
 The block has one supply pair (VDD and VSS) at 0.63 V at the slow corner. The partitions carry
 their grid on M1, M2, M5 and M6, with supply pins on M6. The top adds M7 straps over the
 partitions and an M8 and M9 mesh, wider over the two macro bands along the north and south edges.
-The top's LEF gives VDD and VSS as 60 M9 straps each, 2 um wide and 10.8 um apart, with VSS 5.4 um
+The top's LEF gives VDD and VSS as M9 straps (60 and 61), 2 um wide and 10.8 um apart, with VSS 5.4 um
 east of VDD. The chip's supply joins these straps on M9, and M8 lies inside the obstruction.
 
 The static IR-drop limit of 3% per rail is shared between the levels: 0.5% to the partition and
