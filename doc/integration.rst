@@ -45,8 +45,9 @@ placed or routed over an engine. Every signal pin lies on the outline, 0.07 to 0
      -
      - nothing. The edge carries no pin.
 
-We suggest placing the two engines one above the other, the lower one at R0 and the upper one
-mirrored about the x axis (MX). The south edges then face each other across one channel that
+We suggest placing the two engines one above the other, the upper one at R0 and the lower one
+mirrored about the x axis (MX), so that its south edge becomes its top edge. The south edges then
+face each other across one channel that
 carries the clock root to both ``clk`` pins, the AXI4-Lite bus and the test signals, and both
 engines keep their segment inputs on the west and their records on the east. Mirroring about x
 keeps every M9 strap of both engines at the same x, so one chip grid above them serves both. The
