@@ -163,15 +163,20 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.key $(TOP_DIR)/6_eco.odb $(PARTITION_
 top-gds: $(TOP_DIR)/6_final.gds
 
 # OWN VIEWS
-# The block's LEF and a Liberty view per corner for the level above, from the ECO round.
+# The block's LEF and a Liberty view per corner for the level above, from the ECO round. The
+# session writes one model with every launch clock and one for each clock alone, which the join
+# makes into the corner's view.
 $(TOP_DIR)/views.key: $(TOP_DIR)/6_eco.key FORCE
-	@scripts/stage_key.sh $@ $(TOP_DIR)/6_eco.key $(TOP_FLOW)/views.tcl $(TOP_FUNC_SDC) $(PARTITION_LIBS) \
-	  -- "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)"
+	@scripts/stage_key.sh $@ $(TOP_DIR)/6_eco.key $(TOP_FLOW)/views.tcl $(TOP_FLOW)/join_views.py $(TOP_FUNC_SDC) \
+	  $(PARTITION_LIBS) -- "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)"
 
 $(TOP_DIR)/views/%.done: $(TOP_DIR)/views.key $(TOP_DIR)/6_eco.odb $(PARTITION_VIEW_MARKS)
 	@mkdir -p $(dir $@) $(TOP_LOG_DIR)
+	rm -f $(TOP_DIR)/views/$(TOP)_$*.lib
 	env $(TOP_LAYOUT_ENV) VIEW_CORNER=$* $(LAYOUT_RUN) -log $(TOP_LOG_DIR)/views_$*.log $(TOP_FLOW)/views.tcl \
 	  > /dev/null || { tail -20 $(TOP_LOG_DIR)/views_$*.log; exit 1; }
+	$(TOP_FLOW)/join_views.py $(TOP_DIR)/views/$(TOP)_$*_all.lib $(TOP_DIR)/views/$(TOP)_$*.lib \
+	  $(TOP_DIR)/views/$(TOP)_$*_from_*.lib
 	touch $@
 
 top-own-views: $(foreach corner,$(VIEW_CORNERS_TOP),$(TOP_DIR)/views/$(corner).done)

@@ -44,7 +44,22 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $view_dir/${design}_$corner.spef
 read_spef $view_dir/${design}_$corner.spef
-write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/${design}_${corner}_all.lib
+
+# LAUNCH CLOCK MODELS
+# Where an output is launched by two clocks (the AXI ready and valid outputs, by core_clk and
+# control_clk), the model writer keeps the arcs of only one of them. Each clock therefore gets a
+# model of its own, with the other clocks cut by a false path -from (which the writer follows),
+# and join_views.py gives each output the earliest and the latest of them.
+file delete {*}[glob -nocomplain $view_dir/${design}_${corner}_from_*.lib]
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+foreach clock_name $clock_names {
+  set other_clocks [get_clocks [lsearch -all -inline -not -exact $clock_names $clock_name]]
+  set_false_path -from $other_clocks
+  write_timing_model -corner $corner -library_name ${design}_$corner \
+    $view_dir/${design}_${corner}_from_$clock_name.lib
+  unset_path_exceptions -from $other_clocks
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
