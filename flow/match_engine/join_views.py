@@ -209,6 +209,29 @@ def interpolate_row(axis, row, point):
     return row[lower] + fraction * (row[upper] - row[lower])
 
 
+def check_order(model, name, arcs):
+    """An early arc that is later than its late arc means the writer marks them otherwise."""
+    for (related, kind, side), early in arcs.items():
+        late = arcs.get((related, kind, "late"))
+        if side != "early" or late is None:
+            continue
+        for table_name in ("cell_rise", "cell_fall"):
+            early_tables = early.named(table_name)
+            late_tables = late.named(table_name)
+            if not early_tables or not late_tables:
+                continue
+            early_axes = model.axes(early_tables[0])
+            late_axes = model.axes(late_tables[0])
+            late_values = numbers(late_tables[0].attributes["values"])
+            rows = early_axes[0][1] if len(early_axes) == 2 else [None]
+            for row, early_row in zip(rows, numbers(early_tables[0].attributes["values"])):
+                for column, early_value in zip(early_axes[-1][1], early_row):
+                    point = (row, column) if len(early_axes) == 2 else (column,)
+                    if early_value > interpolate(late_axes, late_values, point) + 0.01:
+                        raise LibertyError("%s: pin %s %s early arc is later than its late arc at %s"
+                                           % (model.path, name, table_name, point))
+
+
 def number_text(value):
     return ("%.4f" % value).rstrip("0").rstrip(".")
 
@@ -279,6 +302,8 @@ def join(base, launches):
                                    % (model.path, name))
         base_arcs = base.clocked_arcs(pin)
         launch_arcs = [(model, model.clocked_arcs(model.pins[name])) for model in launches]
+        for model, arcs in launch_arcs:
+            check_order(model, name, arcs)
         found = set()
         for _, arcs in launch_arcs:
             found |= set(arcs)
