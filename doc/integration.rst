@@ -170,7 +170,7 @@ instance of a withdrawn shape.
      - 798 pins agree
    * - port timing, every corner
      - 2,168 arcs, at most 1.23 ps apart
-     - fails at five AXI4-Lite outputs (below)
+     - 1,294 arcs, at most 1.03 ps apart
    * - clock insertion, every corner
      - pass
      - pass
@@ -178,14 +178,13 @@ instance of a withdrawn shape.
      - none
      - none
 
-The top's view gives the AXI4-Lite ready and valid outputs (``s_axi_arready``, ``s_axi_awready``,
-``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_rvalid``) an earliest clock-to-output that is later than
-the layout's: by 5 to 15 ps at the slow corner, 9 to 27 ps at typical and 22 to 34 ps at the fast
-corner (``s_axi_arready``, 312.15 ps in the view against 278.02 ps). ``s_axi_rvalid``'s latest is
-6.2 ps short at the slow corner. These outputs are launched by ``control_clk`` registers and by the
-control reset register on ``core_clk``, so the view is optimistic for the chip's hold on them by up to
-34 ps. Until the view is mended, the chip should time those five outputs with 34 ps less of
-earliest clock-to-output than the view gives, or from the top's netlist and parasitics.
+Five AXI4-Lite outputs (``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+``s_axi_rvalid``) are launched by ``control_clk`` registers and by the control reset register on
+``core_clk``. The timing model writer keeps only one launch clock's arcs where two meet at one
+output, so the top's view is written once for each launch clock and the per-clock views are joined
+arc by arc, with the earliest and the latest over both clocks (``flow/match_engine/join_views.py``).
+Every arc is given relative to ``clk`` rising, so the chip cannot read the divided clock's phase
+from the view. It should time the AXI4-Lite port against ``control_clk`` as given below.
 
 Clock
 =====
