@@ -26,7 +26,7 @@ $(eval $(call netlist_rule,$(TOP),$(TOP_DIR)))
 
 .PHONY: test checks-bad check-floorplan-partition check-floorplan-top check-reports-partition check-reports-top \
   check-vt check-withdrawn-top check-flat-timing check-clock-tree check-ir-total signoff signoff-partition-levels \
-  signoff-top-levels signoff-run-partition signoff-run-top signoff-checks handoff handoff-partition handoff-top \
+  signoff-top-levels release signoff-run-partition signoff-run-top signoff-checks handoff handoff-partition handoff-top \
   handoff-notes handoff-pin-order handoff-pin-order-committed handoff-check handoff-check-partition handoff-check-top \
   handoff-check-bad
 
@@ -142,25 +142,30 @@ checks-bad-flow-reports:
 # SIGN-OFF
 # Every level is built to GDS, the partition through its ECO, and the command runs whole on the
 # partition and then on the top. The top is built in a make of its own, which then finds the
-# partition's final views. The project's own checks follow, and every step runs even after one
-# fails.
+# partition's final views. The project's own checks and the hand-off follow, and every step runs
+# even after one fails. Each run records its figures in runs/signoff.csv. The release is the same
+# build with the release bars (make release).
 signoff:
 	$(MAKE) signoff-partition-levels
 	$(MAKE) signoff-top-levels TOP_PARTITION_VIEWS=final
-	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks
+	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks handoff TOP_PARTITION_VIEWS=final
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 signoff-partition-levels: $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_eco.odb $(PARTITION_DIR)/6_final.gds \
   $(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/views/$(corner).done)
 
 signoff-top-levels: $(TOP_DIR)/synth.v $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_final.gds
 
-SIGNOFF_CORES := 4
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
 
 signoff-run-partition:
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN_DIR)/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN_DIR)/$(PARTITION)
 
 signoff-run-top:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN_DIR)/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN_DIR)/$(TOP)
 
 signoff-checks:
 	$(MAKE) -k check-flat-timing check-clock-tree check-ir-total scan-shift-partition scan-shift-top fourstate \
