@@ -67,7 +67,8 @@
       "+test=joint_reset +seed=1",
       "+test=joint_reset +seed=2",
       "+test=reset_sweep",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=quiet"
     ]
   },
   "spec": "doc/specification.rst",
