@@ -151,3 +151,19 @@ FORCE:
 include flow/match_engine/match_engine.mk
 include flow/checks.mk
 include flow/project.mk
+
+# REQUEST COUNTS
+# The sign-off bench may not reach inside the design, so the workload run is repeated with a
+# monitor bound into every crossbar, which prints the requests of the measuring window.
+REQUEST_DIR := build/checks/requests
+BENCH_FILES := tb/fakeram7_128x64.sv tb/stream_monitor.sv tb/match_engine_tb.sv
+
+.PHONY: bench-requests
+
+bench-requests: $(CELL_MODELS)
+	@mkdir -p $(REQUEST_DIR)
+	$(CHECK_SIM) --top match_engine_tb $(TOP_RTL_FILES) $(CELL_MODELS) $(BENCH_FILES) tests/request_count.sv \
+	  +test=workload > $(REQUEST_DIR)/workload.log 2>&1 || { tail -20 $(REQUEST_DIR)/workload.log; exit 1; }
+	! grep -E 'BENCH FAIL|REQUESTS FAIL' $(REQUEST_DIR)/workload.log
+	grep -q '^BENCH PASS' $(REQUEST_DIR)/workload.log
+	grep -E '^FIGURE|^workload|whole run' $(REQUEST_DIR)/workload.log
