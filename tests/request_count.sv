@@ -13,7 +13,11 @@ module request_counter #(
   logic [WALKERS-1:0]       valid_delay [2];
   logic [WALKERS-1:0][10:0] state_delay [2];
 
+  localparam int MACROS = match_pkg::MACROS;
+
   longint made;
+  longint macro_made [MACROS];
+  longint window_macro [MACROS];
   longint merged;
   longint lost;
   longint window_made;
@@ -30,6 +34,9 @@ module request_counter #(
     window_closed = 1'b0;
     valid_delay[0] = '0;
     valid_delay[1] = '0;
+    for (int b = 0; b < MACROS; b++) begin
+      macro_made[b] = 0;
+    end
   end
 
   always @(posedge clk) begin
@@ -44,6 +51,7 @@ module request_counter #(
       for (int w = 0; w < WALKERS; w++) begin
         if (valid_delay[1][w]) begin
           made = made + 1;
+          macro_made[state_delay[1][w][3:0]] = macro_made[state_delay[1][w][3:0]] + 1;
           if (return_valid[w]) begin
             bit first;
             first = 1'b1;
@@ -74,12 +82,16 @@ module request_counter #(
       window_made = made;
       window_merged = merged;
       window_lost = lost;
+      window_macro = macro_made;
     end
     if (!window_closed && match_engine_tb.window_end_cycle != 0) begin
       window_closed = 1'b1;
       window_made = made - window_made;
       window_merged = merged - window_merged;
       window_lost = lost - window_lost;
+      for (int b = 0; b < MACROS; b++) begin
+        window_macro[b] = macro_made[b] - window_macro[b];
+      end
     end
   end
 
@@ -94,6 +106,7 @@ module request_summary;
   longint merged [PARTITIONS];
   longint lost [PARTITIONS];
   longint run_lost [PARTITIONS];
+  longint macro_made [match_pkg::MACROS];
   bit     closed [PARTITIONS];
 
   always @(negedge match_engine_tb.clk) begin
@@ -127,6 +140,14 @@ module request_summary;
     closed[3] = match_engine_tb.dut.u_partition_3.u_bank_crossbar.u_request_counter.window_closed;
     closed[4] = match_engine_tb.dut.u_partition_4.u_bank_crossbar.u_request_counter.window_closed;
     closed[5] = match_engine_tb.dut.u_partition_5.u_bank_crossbar.u_request_counter.window_closed;
+    for (int b = 0; b < match_pkg::MACROS; b++) begin
+      macro_made[b] = match_engine_tb.dut.u_partition_0.u_bank_crossbar.u_request_counter.window_macro[b]
+                    + match_engine_tb.dut.u_partition_1.u_bank_crossbar.u_request_counter.window_macro[b]
+                    + match_engine_tb.dut.u_partition_2.u_bank_crossbar.u_request_counter.window_macro[b]
+                    + match_engine_tb.dut.u_partition_3.u_bank_crossbar.u_request_counter.window_macro[b]
+                    + match_engine_tb.dut.u_partition_4.u_bank_crossbar.u_request_counter.window_macro[b]
+                    + match_engine_tb.dut.u_partition_5.u_bank_crossbar.u_request_counter.window_macro[b];
+    end
   end
 
   final begin
@@ -161,6 +182,9 @@ module request_summary;
       $display("FIGURE merged_percent_of_requests %0.3f", 100.0 * real'(all_merged) / real'(all_made));
       $display("FIGURE lost_per_100_bytes %0.4f", 100.0 * real'(all_lost) / real'(bytes));
       $display("FIGURE requests_per_100_bytes %0.3f", 100.0 * real'(all_made) / real'(bytes));
+      for (int b = 0; b < match_pkg::MACROS; b++) begin
+        $display("FIGURE macro_%0d_percent_of_requests %0.2f", b, 100.0 * real'(macro_made[b]) / real'(all_made));
+      end
     end else begin
       $display("REQUESTS FAIL: %0d requests and %0d bytes in the window", all_made, bytes);
     end
