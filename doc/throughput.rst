@@ -2,18 +2,9 @@ Throughput and state-to-macro mapping
 =====================================
 
 Each partition holds its 2,048 state words in 16 ``fakeram7_128x64`` macros, and every macro is
-arbitrated on its own. A state ID has 11 bits and is also the word's table address.
-
-============  ==========  ===================================================
-field         ID bits     meaning
-============  ==========  ===================================================
-macro         ID[3:0]     one of 16 macros (bank pair ID[2:0], half ID[3])
-address       ID[10:4]    word within the macro, 0 to 127
-============  ==========  ===================================================
-
-The root (ID 0, macro 0, address 0) is never fetched. The first-byte state of a folded byte ``b``
-is 256 + ``b``, so it sits in macro ``b[3:0]`` at address 16 + ``b[7:4]``, and the first-byte
-states spread over all 16 macros. The table address space is unchanged (address = state ID).
+arbitrated on its own. The mapping of a state ID to its macro and address, and the measured
+throughput and conflict rate, are given in *State-to-macro mapping and conflict rate*. This note
+covers how the compiler places the states and what the cycle model estimates.
 
 Each macro has its own arbiter in the crossbar. Requests from several walkers for the same ID in one
 cycle are merged into one access. Among different IDs of one macro, a rotating priority over the
@@ -123,27 +114,9 @@ the plan that means 0.855 and 20.6.
 Measured figure
 ---------------
 
-The RTL testbench's sustained workload run (``test=workload`` on the RTL at commit 344eb68) sends
-the workload case above through the whole engine and prints ``FIGURE bytes_per_walker_cycle`` and
-``FIGURE bytes_per_cycle``. The bench takes both over the window between the cycles in which 10%
-and 90% of the case's bytes had been accepted, 8,959 cycles. The lost requests and failure steps
-are the partition counters summed over the six partitions at the end of the run.
-
-===============================  ==============  ====================
-figure                           model estimate  RTL testbench
-===============================  ==============  ====================
-bytes per walker per cycle       0.918           0.9295
-bytes per cycle                  22.0            22.309
-requests lost to conflicts       1.0%            386 in the run
-lost requests per 100 bytes      about 0.16      0.15
-failure and continuation steps   2.1% of turns   5,667 in the run
-===============================  ==============  ====================
-
-The model's lost requests per 100 bytes follow from its table (0.143 requests per turn, 1.0% of
-them lost, 0.918 bytes per turn). The bench does not count the requests made, so the RTL's conflict
-rate in percent of requests is not measured yet. Per 100 bytes consumed, the measured rate agrees
-with the estimate.
-
-The measured figures are 11.5% over 20 bytes per cycle and 12% over 0.83 bytes per walker per
-cycle, so no third beat slot or beat pool is needed. In the window the bench had a beat to offer
-in every cycle, and ``segment_ready`` was low in 2,491 of the 8,959 cycles.
+The sustained workload run of the testbench measures the throughput between the cycles in which
+10% and 90% of the case's bytes had been accepted, with a beat on offer in every cycle of that
+window, and a monitor on the crossbars counts the requests made, merged and lost.
+Both figures, with the run and commit that gave them, are in *State-to-macro mapping and conflict
+rate*. They meet the requirement with 11.8% over 20 bytes per cycle, so no third beat slot or beat
+pool is needed.
