@@ -42,7 +42,9 @@ follow the frequency order (``d a``, ``t c``, ``m f``, ``s x``, ...).
 
 The profiled fetches are spread evenly, at 6.0% to 6.6% per macro, except in macro 13 (the CR
 first-byte state, ID 269) and macro 1 (the CR LF state), at 7.3% each. Each of these holds one word
-that alone is hotter than the mean.
+that alone is hotter than the mean. That walk runs before the filter entries are chosen, so it
+counts the continuation words that the filter later skips, and the fetches of the workload spread
+far less evenly (*State-to-macro mapping and conflict rate*).
 
 Workload
 --------
