@@ -3,10 +3,10 @@ Surviving mutants: new tests and equivalents
 
 The last whole runs left six survivors in the partition (commit b9fcf9d) and seven at the top
 (commit 4db8a6c). The sign-off command draws its mutants from the text of each expression, and
-the RTL has not changed since, so the runs below met the same mutants. Each survivor was first
-applied by hand to a copy of the RTL, restricted to the instance that the draw names, and the
-bench was run on it with the simulator. The mutant runs of the sign-off command then confirmed
-the result.
+the RTL has not changed since, so the runs below met the same mutants. Each mutant that a new
+test aims at was first applied by hand to a copy of the RTL, in the instance that the draw names
+or in a wider set, and the bench was run on it with the simulator. The mutant runs of the sign-off
+command then confirmed the result.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +94,8 @@ These change no output under any input that the interface allows, for the reason
   reset and on a grant and hold once bit 4 is set.
 - ``rtl/walker.sv:467``, ``post_event_delimiter`` reset to 1 (top). The extra delimiter event
   reaches the boundary unit in the first cycle after the reset, on a lane that holds no segment.
-  No byte or event reaches a lane before its load, and the load replaces the lane's whole
-  boundary state with the header's.
+  An empty lane makes no record or state return, and its load replaces the lane's whole boundary
+  state with the header's.
 - ``rtl/boundary_unit.sv:276``, reset lost on ``quoted[1]`` to ``quoted[3]`` (top). The ring
   clears within three cycles of a reset of 16 or more, and the lanes are empty until their next
   load, which replaces the flag.
@@ -135,5 +135,8 @@ Left open
 - The test-mode check expects the map and filter to hold the write data register's value. The
   specification says only that they hold no defined value after a scan test, so this check
   follows the implementation's capture path.
-- The equivalences of the walker and boundary unit rest on the reasoning above. Only the
-  boundary unit's was proved.
+- Of the equivalences, only that of the ``delimiter_end`` term was proved. The others rest on the
+  reasoning above.
+- The new runs passed on the final netlists of the last whole runs (the partition's netlist with
+  the top's RTL, and the top's netlist with the partition's RTL) in the simulator from an unknown
+  start. The sign-off command's gate-level runs were not made.
