@@ -70,9 +70,9 @@ all        28,155    331     237   0.84
 
 The requests do not spread evenly over the macros. Macros 0 to 3 and 12 to 15 took 8.6% to 12.0%
 of the window's requests each (macros 1 and 13, which hold the CR LF and CR states, 12.0%), and
-macros 4 to 11 only 1.8% to 2.9%. The reference walker gives the same spread on this case and on the
-compiler's own profile. The compiler balances the macros at 6.0% to 7.3% by a walk of the profile
-made before it chooses the filter entries, and 41% of that walk's fetches fall on continuation
-words (placed in macros 3 to 11) that the filter then skips. The conflict rate stays low because a
-walker fetches for only about one byte in seven, but a placement weighed with the filter in place
-would spread the hot words further.
+macros 4 to 11 only 1.8% to 2.9%. The reference walker gives the same spread on this case and on
+the compiler's own profile. The compiler balances the macros at 6.0% to 7.3% by a walk of the
+profile made before it chooses the filter entries, and 41% of that walk's fetches fall on
+continuation words (placed in macros 3 to 11) that the filter then skips. A placement weighed with
+the filter in place was not tried. The conflict rate stays low because a walker fetches for only
+about one byte in seven.
