@@ -837,11 +837,12 @@ That gave 0.86 to 0.88 bytes per walker per cycle. The cycle model then gave onl
 banks, because 10% of requests were lost, so each macro now has its own arbiter, and the workload
 compiles header names at the start of a header line. The model estimates 0.918 bytes per walker
 per cycle (22.0 bytes per cycle) for that design, and the sustained workload on the RTL measured
-0.9295 and 22.309 (test ``workload``). The goals are 0.83 bytes per walker per cycle and 20 bytes
+0.9318 and 22.363 (test ``workload``, in the top's sign-off bench). The goals are 0.83 bytes per walker per cycle and 20 bytes
 per cycle in all, and at four walkers the second is the tighter one (0.834 per walker). The
-measured margin is 11.5% over 20 bytes per cycle, above the 3% below which a third beat slot or a
-beat pool would be added. The figures, the loss breakdown and the mapping are given in
-*Throughput and state-to-macro mapping*.
+measured margin is 11.8% over 20 bytes per cycle, above the 3% below which a third beat slot or a
+beat pool would be added. The figures and the loss breakdown are given in *Throughput and
+state-to-macro mapping*, and the mapping with the measured conflict rate in *State-to-macro mapping
+and conflict rate*.
 
 Partition area
 --------------
