@@ -95,8 +95,9 @@ pin order, copies these notes and then runs the hand-off check. It leaves in ``b
      - ``match_engine_pins.txt``
      -
 
-The folder ``doc/`` holds these notes, *Match engine interface* and *Throughput and
-state-to-macro mapping*, which gives the state-to-bank mapping and the conflict rate.
+The folder ``doc/`` holds these notes, *Match engine interface*, *State-to-macro mapping and
+conflict rate* (the one-page note with the mapping and the measured conflict rate) and
+*Throughput and state-to-macro mapping*, which derives the throughput and compares the variants.
 ``manifest.txt`` gives the commit of the build and a checksum of every file, and is written only
 when the check passes. The chip needs the top's views. The partition's views come along because
 the top's timing and abstract are built on them.

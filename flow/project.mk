@@ -178,7 +178,7 @@ HANDOFF_DIR := build/handoff
 PARTITION_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/views/$(PARTITION)_$(corner).lib)
 TOP_VIEW_LEF := $(TOP_DIR)/views/$(TOP).lef
 TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(TOP)_$(corner).lib)
-HANDOFF_NOTES := doc/integration.rst doc/interface.rst doc/throughput.rst
+HANDOFF_NOTES := doc/integration.rst doc/interface.rst doc/state_banks.rst doc/throughput.rst
 PIN_ORDER := doc/$(TOP)_pins.txt
 
 # Arguments: level, GDS, netlist, SPEF.
