@@ -395,6 +395,11 @@ sections State words and banks and Continuation filter.
   are ignored.
 * The first-byte map and the filter entries are not cleared by a core reset, and hold no defined
   value after power-up or a scan test. The counters clear on a core reset.
+* While ``test_mode`` is high and ``scan_en`` is low, the clock gates of the map and the filter are
+  open, and every map word and filter entry of a partition takes the data word of the last table
+  request that the partition took, at every core edge. After a table write that is the word
+  written. The words keep this value when ``test_mode`` falls, so software reloads the map and the
+  filter before traffic.
 * A partition in reset takes no request and answers nothing, so a write to the map or the filter is
   never taken during a core reset.
 
@@ -461,6 +466,7 @@ Where requests meet
      - It is not taken until the open access has completed.
    * - A core reset meets a table access.
      - The access completes with SLVERR, whether it started during the reset or was cut by it.
+       Whether a cut write lands in a partition is free.
    * - A control reset meets a table access.
      - The access gets no response. The core side drops its answers and takes no new request until
        they are in.
@@ -480,13 +486,16 @@ Where requests meet
    * - Both rows have an item at the record merge.
      - Each port alternates between the rows whose head item is of its kind, and a row with nothing
        of that kind leaves the turn to the other. A row's state return waits until every record of
-       that row ahead of it has been accepted.
+       that row ahead of it has been accepted. Which row has the first turn after a core reset is
+       free.
    * - A control request is seen on two core edges.
      - It is taken once, in the ``control_phase`` cycle.
    * - An upstream item and an own item wait at a partition's item merge.
      - Upstream gets ``column_index`` grants for each own grant (section Item chain).
    * - An incoming credit and an own freed slot meet at a partition.
      - The incoming credit passes first, and the own slot waits (section Credit chain).
+   * - Freed slots of several contexts wait at one partition.
+     - The order in which they leave is free.
 
 Partition ports
 ===============

@@ -549,8 +549,9 @@ partition chains between its ports and the partitions only while ``scan_en`` is 
 wires to the south edge carry no functional path. Chains are stitched by location after global
 placement, so in the RTL every ``scan_out`` bit is tied low.
 
-A scan test leaves the first-byte map and the filter with the shifted pattern, so software reloads
-them after one. The SRAM words are not on a chain and survive.
+A scan test leaves the first-byte map and the filter with the shifted pattern, and test mode without
+a shift overwrites them as *Match engine interface*, section Table address space, gives. Software
+reloads them after either. The SRAM words are not on a chain and survive.
 
 Floorplan
 =========
