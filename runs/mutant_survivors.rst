@@ -86,8 +86,9 @@ These change no output under any input that the interface allows, for the reason
 - ``rtl/table_port.sv:221``, the load of ``write_data`` made unconditional (partition).
   ``held_data`` changes only on the edge that enters ``DECODE``, and ``write_data`` takes it on
   the next edge in both versions, so the two agree in every cycle after the first table request.
-  Before it, ``write_data`` is read only with ``test_mode`` high, when the map and filter hold no
-  defined value anyway. From a start of zeros they agree from the first cycle.
+  Before it, ``write_data`` is read only with ``test_mode`` high, and the map and filter then hold
+  no defined value, because the partition has had no table request. From a start of zeros they
+  agree from the first cycle.
 - ``rtl/bank_crossbar.sv:80``, ``table_wait[2]`` inverted at the register output (partition).
   Only bit 4 is read. The mutated counter steps through 0, 5, 2, 7, 4, 1, 6, 3, 8, 13, 10, 15,
   12, 9, 14, 11 and reaches 16 after 16 increments, as the plain one does, and both clear on a
@@ -109,32 +110,78 @@ Not told apart by the specification
 -----------------------------------
 
 These change what the engine does, but only where the specification leaves the outcome free, so
-no test written from it can tell them apart.
+no test written from it can tell them apart. We weighed a rule that fixes each outcome and kept all
+three free, for the reasons below. *Match engine interface*, section Where requests meet, now says
+that each is free. Each mutant was applied by hand to a copy of the RTL in every instance (for the
+filter, in every entry), and the twelve bench runs passed on it in the simulator. A probe in
+another copy, not kept, counted how often the bench reaches each case.
 
-- ``rtl/record_merge.sv:107``, ``record_last_row`` reset to 1 (top). Only the row that the record
-  port serves first after a reset changes. The two rows carry different flows, whose order is
-  free.
-- ``rtl/match_partition.sv:238``, ``own_credit`` inverted for the credit mask (top in
-  ``u_partition_3``, and partition). Own credits then leave lowest context first rather than in
-  rotating order. The specification gives no order among a partition's own credits. A partition
-  frees at most one slot in eight cycles, and the chain carries one credit a cycle, so no slot
-  waits long under either order.
+- ``rtl/record_merge.sv:107``, ``record_last_row`` reset to 1 (top). The record port then gives its
+  first turn after a reset to row 0 instead of row 1. That matters only when the first records of
+  both rows after a reset reach the merge in the same cycle, which the probe saw in 6 of the 12
+  runs, and it then swaps two records of different flows. A record does not name its row, and the
+  engine may give a segment to any context, so a test at the ports can neither tell which row a
+  record came from nor make two rows' records meet. A rule for the first turn could only be
+  checked by a test that copies the dispatcher's allocation and the chain timing from the RTL.
+- ``rtl/match_partition.sv:238``, ``own_credit`` inverted as the enable of ``credit_mask``
+  (partition, and top in ``u_partition_3``). Own credits then leave lowest context first instead of
+  in rotating order. The order does change in practice: in the workload run every partition had
+  several own credits waiting in 62 to 112 cycles. A credit names a context, which no port shows,
+  and the dispatcher takes credits in any order, so the change shows only as timing and as the
+  order between flows. The workload run took 11,651 cycles with the mutant and 11,666 without. A
+  fixed order guards no result, and it would bind the hardened partition to an order that its only
+  consumer does not need.
 - ``rtl/first_byte_map.sv:44``, ``!reset`` lost in the clock-gate enable of filter entry 2
   (partition). A filter write decoded in the last cycle before the partition's reset then lands,
-  where the RTL drops it. Such a write is cut by the reset, ends with SLVERR and may leave the
-  word different between partitions, so either outcome meets the specification.
+  where the RTL drops it. The bench never cuts a map or filter write in that cycle (the probe
+  counted none). Such a write completes with SLVERR and software writes it again, so whether it
+  landed is of no use to software. A rule would fix the edge at which the reset pipeline meets the
+  table port's decode, which the interface gives nowhere else and which a change to either moves.
 
-Coverage stayed at 100% of lines and branches at both levels on commit 62b5667: 1,108 lines and
+The test-mode check of ``test=protocol`` followed the implementation, because the specification
+said only that the map and filter hold no defined value after a scan test. *Match engine
+interface*, section Table address space, now gives what they take while ``test_mode`` is high, and
+the check expects exactly that.
+
+This round changed no RTL or bench file, and its mutant runs caught the same mutants as the runs
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught
+     - run
+   * - partition
+     - all
+     - 29 of 30
+     - ``build/so_mut_part_1``, commit c78a60a
+   * - partition
+     - control
+     - 17 of 20
+     - ``build/so_mut_part_1``, commit c78a60a
+   * - top
+     - all
+     - 29 of 30
+     - ``build/so_mut_top_1``, commit 6758822
+   * - top
+     - control
+     - 16 of 20
+     - ``build/so_mut_top_1``, commit 6758822
+
+Coverage stayed at 100% of lines and branches at both levels on commit 1c8c340: 1,108 lines and
 379 branches at the top (``build/so_cov_top_1``), 709 lines and 236 branches in the partition
-(``build/so_cov_part_1``). The bench's twelve runs took 11.9 s together in the sign-off bench run
-``build/so_bench_2``.
+(``build/so_cov_part_1``). The bench's twelve runs passed and took 13.2 s together in the sign-off
+bench run ``build/so_bench_1`` on the same commit, against 11.9 s on commit 62b5667.
 
 Left open
 ---------
 
-- The test-mode check expects the map and filter to hold the write data register's value. The
-  specification says only that they hold no defined value after a scan test, so this check
-  follows the implementation's capture path.
+- The test-mode rule says from which edge the map takes a request's word. The bench makes no table
+  request while ``test_mode`` is high, so that timing is not tested.
+- The record merge's alternation between the rows is stated, but a test at the ports cannot see
+  which row a record came from, so no test checks it.
 - Of the equivalences, only that of the ``delimiter_end`` term was proved. The others rest on the
   reasoning above.
 - The new runs passed on the final netlists of the last whole runs (the partition's netlist with
