@@ -397,10 +397,9 @@ sections State words and banks and Continuation filter.
   value after power-up or a scan test. The counters clear on a core reset.
 * While ``test_mode`` is high and ``scan_en`` is low, the clock gates of the map and the filter are
   open, and at every core edge each map word and filter entry of a partition takes the data word
-  of the partition's last table request. A request's word is taken from the third edge after the
-  partition registers the request, and after a table write it is the word written. The words keep
-  the last value taken when ``test_mode`` falls, so software reloads the map and the filter before
-  traffic.
+  of the last table request that the partition answered. After a table write that is the word
+  written. The words keep this value when ``test_mode`` falls, so software reloads the map and the
+  filter before traffic. A table access made while ``test_mode`` is high has no defined outcome.
 * A partition in reset takes no request and answers nothing, so a write to the map or the filter is
   never taken during a core reset.
 

@@ -178,8 +178,8 @@ bench run ``build/so_bench_1`` on the same commit, against 11.9 s on commit 62b5
 Left open
 ---------
 
-- The test-mode rule says from which edge the map takes a request's word. The bench makes no table
-  request while ``test_mode`` is high, so that timing is not tested.
+- The test-mode check covers a table write answered before ``test_mode`` rises, which is the case
+  that the rule defines. A table access with ``test_mode`` high is left undefined and not tested.
 - The record merge's alternation between the rows is stated, but a test at the ports cannot see
   which row a record came from, so no test checks it.
 - Of the equivalences, only that of the ``delimiter_end`` term was proved. The others rest on the
