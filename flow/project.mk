@@ -54,7 +54,7 @@ check-reports-partition: $(PARTITION_DIR)/$(PARTITION_LAST_STAGE).odb
 
 check-reports-top: $(TOP_DIR)/$(TOP_LAST_STAGE).odb
 	scripts/check_flow_reports.py $(TOP) --stages $(call stages_through,$(LAYOUT_STAGES),$(TOP_LAST_STAGE)) \
-	  --lef $(TECH_LEF) $(PARTITION_LEF) --messages $(FLOW_MESSAGES)
+	  --lef $(TECH_LEF) $(PARTITION_LEF) --messages $(FLOW_MESSAGES) --modes func shift
 
 # THRESHOLD VOLTAGE SHARE
 check-vt: $(PARTITION_LAST_NETLIST) $(TOP_LAST_NETLIST)
@@ -136,6 +136,13 @@ checks-bad-flow-reports:
 	for item in unconstrained unmatched macros supply unrouted drc setup hold; do \
 	  grep -E "^FAIL $$item " $(BAD_DIR)/flow_reports/check.log || exit 1; \
 	done
+	! scripts/check_flow_reports.py $(TOP) --dir $(BAD_DIR)/flow_reports/$(TOP) --stages 5_route 6_eco \
+	  --lef $(BAD_DIR)/flow_reports/macro.lef --messages $(FLOW_MESSAGES) --modes func shift \
+	  --pending $(BAD_DIR)/flow_reports/pending > $(BAD_DIR)/flow_reports/check_modes.log
+	grep -E "^FAIL setup " $(BAD_DIR)/flow_reports/check_modes.log
+	grep -E "^ +mode func: worst setup slack -4.2 ps" $(BAD_DIR)/flow_reports/check_modes.log
+	grep -E "^ +mode shift: worst hold slack -1.5 ps" $(BAD_DIR)/flow_reports/check_modes.log
+	grep -E "^2 failed" $(BAD_DIR)/flow_reports/check_modes.log
 
 # SIGN-OFF
 # Every level is built to GDS, the partition through its ECO, and the command runs whole on the

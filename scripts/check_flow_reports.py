@@ -47,13 +47,35 @@ def statements(text, section):
 # CHECKS
 # Each returns a list of findings; an empty list passes.
 
-def timing(report_dir, stage, kind):
+def mode_sections(text):
+    """{mode: text} from sections that open with a line 'mode NAME'; a report without them is one
+    section under the name ''."""
+    parts = re.split(r"^mode\s+(\S+)\s*$", text, flags=re.M)
+    if len(parts) == 1:
+        return {"": text}
+    return dict(zip(parts[1::2], parts[2::2]))
+
+
+def timing(report_dir, stage, kind, modes):
     text = read(report_dir / f"{stage}.timing.rpt")
-    found = re.search(rf"^worst slack {'max' if kind == 'setup' else 'min'}\s+(\S+)", text, re.M)
-    if not found:
-        raise Missing(f"{stage}.timing.rpt has no worst {kind} slack")
-    slack = float(found[1])
-    return [f"worst {kind} slack {slack:g} ps"] if slack < 0 else [], f"worst {kind} slack {slack:g} ps"
+    sections = mode_sections(text)
+    missing = [mode for mode in modes if mode not in sections]
+    if missing:
+        raise Missing(f"{stage}.timing.rpt has no section for mode {', '.join(missing)}")
+    findings, figures = [], []
+    for mode, body in sections.items():
+        found = re.search(rf"^worst slack {'max' if kind == 'setup' else 'min'}\s+(\S+)", body, re.M)
+        label = f"mode {mode}: " if mode else ""
+        try:
+            slack = float(found[1]) if found else None
+        except ValueError:
+            slack = None
+        if slack is None:
+            raise Missing(f"{stage}.timing.rpt has no worst {kind} slack{' in mode ' + mode if mode else ''}")
+        if slack < 0:
+            findings.append(f"{label}worst {kind} slack {slack:g} ps")
+        figures.append(f"{mode + ' ' if mode else ''}{slack:g} ps")
+    return findings, f"worst {kind} slack {', '.join(figures)}"
 
 
 def unconstrained(report_dir, stage):
@@ -163,6 +185,7 @@ def main():
     parser.add_argument("--dir", help="the level's build folder (default build/LEVEL)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF and the LEFs of the macros at this level")
     parser.add_argument("--messages", required=True, help="log patterns: lines 'KIND REGEX'")
+    parser.add_argument("--modes", nargs="+", default=[], help="modes whose sections the timing report must hold")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -186,8 +209,8 @@ def main():
         "supply": lambda: supply(log_dir, stage, patterns.get("supply_connected", []), patterns.get("supply_open", [])),
         "unrouted": lambda: unrouted(def_text),
         "drc": lambda: drc(report_dir, stage),
-        "setup": lambda: timing(report_dir, stage, "setup"),
-        "hold": lambda: timing(report_dir, stage, "hold"),
+        "setup": lambda: timing(report_dir, stage, "setup", args.modes),
+        "hold": lambda: timing(report_dir, stage, "hold", args.modes),
     }
     failed, used = 0, set()
     for item in ITEMS:

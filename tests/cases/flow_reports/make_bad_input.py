@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Writes the reports, logs, DEF and LEF of a small routed level as a bad input for check_flow_reports.py:
 # an unconstrained output, a pin constraint that matches nothing, two overlapping macros, no grid
-# check of VSS, an unrouted net, one router short, and negative setup and hold slack.
+# check of VSS, an unrouted net, one router short, and negative setup and hold slack. A second
+# level, clean but for its slack, times each mode in a section of its own, as the top's flow
+# writes them: setup misses in function and hold in shift.
 import sys
 from pathlib import Path
 
@@ -53,4 +55,33 @@ reports = level / "reports"
 (reports / "5_route.drc.rpt").write_text("violation type: Short\n\tsrcs: read_data loose\n"
                                          "\tbbox = ( 12.0, 30.0 ) - ( 12.1, 30.1 ) on Layer M2\n")
 (out / "pending").write_text(f"# {stamp}\n")
+
+moded = out / "match_engine"
+(moded / "reports").mkdir(parents=True, exist_ok=True)
+(moded / "logs").mkdir(parents=True, exist_ok=True)
+(moded / "6_eco.def").write_text(f"""# {stamp}
+VERSION 5.8 ;
+DESIGN match_engine ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 60000 ) ;
+COMPONENTS 2 ;
+- u_macro_0 fakeram7_128x64 + FIXED ( 10000 30000 ) N ;
+- u_buffer BUFx2_ASAP7_75t_L + PLACED ( 50000 10000 ) N ;
+END COMPONENTS
+NETS 1 ;
+- read_data ( u_macro_0 rd_out[0] ) ( u_buffer A )
+  + ROUTED M2 ( 10000 30000 ) ( 50000 * ) ;
+END NETS
+END DESIGN
+""")
+for stage in ("5_route", "6_eco"):
+    lines = [f"# {stamp}", "read constraints/match_engine/func.sdc"]
+    if stage == "6_eco":
+        lines += [f"[INFO PSM-0040] All shapes on net {net} are connected." for net in ("VDD", "VSS")]
+    (moded / "logs" / f"{stage}.log").write_text("\n".join(lines) + "\n")
+(moded / "reports" / "6_eco.timing.rpt").write_text(
+    "mode func\nworst slack max -4.2\ntns max -7.9\nworst slack min 6.1\ntns min 0.0\n"
+    "mode shift\nworst slack max 4760.0\ntns max 0.0\nworst slack min -1.5\ntns min -1.5\n")
+(moded / "reports" / "6_eco.check_setup.rpt").write_text("")
+(moded / "reports" / "6_eco.drc.rpt").write_text("")
 print(out)
