@@ -257,7 +257,6 @@ estimate_parasitics -placement
 report_utilization 4_cts
 report_timing_summary 4_cts slow
 report_top_paths 4_cts slow
-report_functional_slack 4_cts
 report_clock_latency -include_internal_latency -digits 1 > $report_dir/4_cts.latency.rpt
 report_clock_skew -digits 1 >> $report_dir/4_cts.latency.rpt
 set partition_arrivals [lsort -real [lmap pin $partition_pins {get_property $pin arrival_max_rise}]]

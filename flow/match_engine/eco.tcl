@@ -7,9 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/6_eco_before.spef
-}
+read_spef $stage_dir/6_eco_before.spef
 report_timing_summary 6_eco_before slow
 
 # ROUND OF CHANGES
@@ -18,7 +16,7 @@ remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getId] $inst
+    dict set placed [$inst getId] [list $inst [[$inst getMaster] getName]]
   }
 }
 global_route -start_incremental
@@ -106,49 +104,58 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 
-# Registers: the partitions' behind their pins, the top's and the control domain's.
+# Registers: the partitions' behind their pins, the top's core registers that take the lead,
+# the top's other core registers and the control domain's.
 set inside [partition_inside]
 set partition_pins [get_pins u_partition_*/clk]
 set control_root_pins [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_mux.u_clock_join/Y]] \
   -filter "direction == input"] {get_full_name $pin}]
+set lead_cells [lead_registers]
 set control_sinks {}
+set lead_sinks {}
 set top_sinks {}
 foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true" *] -filter "name == CLK"] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {[string match u_clock_divider.* [get_full_name [get_cells -of_objects $pin]]]} {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {[string match u_clock_divider.* $cell]} {
     continue
   }
   if {"control_clk" in $clocks} {
     lappend control_sinks $pin
+  } elseif {$cell in $lead_cells} {
+    lappend lead_sinks $pin
   } elseif {"core_clk" in $clocks} {
     lappend top_sinks $pin
   }
 }
-# The partitions' mean register arrival at the start sets the target. The top's and the control
-# registers aim 30 ps ahead of it: they launch the table requests and beats into the partitions,
-# whose inputs take most of the cycle, and a first round that brought them level left seven
-# table request ends up to 14 ps short of setup. Their spread and the partitions' still fit in
-# 120 ps: the partitions' registers sit 224 to 279 ps behind their pins.
-set lead 30.0
+puts "ECO: [llength $lead_sinks] core registers take the lead, [llength $top_sinks] others, [llength $control_sinks] control registers"
+
+# The port budgets count from the block's mean arrival over all its registers, and the
+# partitions hold 96% of them, so the partitions' mean stands for the block's. The top's root
+# brings the leading registers the lead ahead of it, and the control root brings the control
+# registers to it, because the shift mode times the bus ports on the scan clock at that mean.
 proc group_arrivals {} {
-  global partition_pins inside top_sinks control_sinks
+  global partition_pins inside lead_sinks control_sinks
   return [dict create \
     partition [expr {[mean_arrival $partition_pins] + $inside}] \
-    top [mean_arrival $top_sinks] \
+    lead [mean_arrival $lead_sinks] \
     control [mean_arrival $control_sinks]]
 }
-set target [dict get [group_arrivals] partition]
+set leads [dict create partition 0.0 lead $lead control 0.0]
 # The new buffers take a number after the given name, so the roots are found by their masters.
 set partition_root [get_full_name [get_cells -filter "ref_name == BUFx16f_ASAP7_75t_L" clock_root*]]
 set top_root [get_full_name [get_cells -filter "ref_name == BUFx16f_ASAP7_75t_L" top_clock_root*]]
+# A delay cell in front of one root also moves the partitions' pins a little, so the target is
+# taken afresh in each round.
 for {set round 0} {$round < 16} {incr round} {
   set arrival [group_arrivals]
-  puts [format "ECO: register round %d, partitions at %.1f ps (pins + %.1f), the top at %.1f, control at %.1f, target %.1f" \
-    $round [dict get $arrival partition] $inside [dict get $arrival top] [dict get $arrival control] $target]
-  set roots [dict create partition [list $partition_root/A] top [list $top_root/A] control $control_root_pins]
+  set target [dict get $arrival partition]
+  puts [format "ECO: register round %d, partitions at %.1f ps (pins + %.1f), leading registers at %.1f, control at %.1f" \
+    $round $target $inside [dict get $arrival lead] [dict get $arrival control]]
+  set roots [dict create partition [list $partition_root/A] lead [list $top_root/A] control $control_root_pins]
   set inserted 0
   dict for {group pin_names} $roots {
-    set early [expr {$target - ($group eq "partition" ? 0.0 : $lead) - [dict get $arrival $group]}]
+    set early [expr {$target - [dict get $leads $group] - [dict get $arrival $group]}]
     if {$early <= 10.0} {
       continue
     }
@@ -164,6 +171,83 @@ for {set round 0} {$round < 16} {incr round} {
     break
   }
 }
+
+# The top's other core registers, those on port paths among them, share the leaves with the
+# leading ones. Each leaf's share of them takes a delay cell of its own, a copy of the leaf's
+# buffer so that the slew at the registers stays as it was, round by round, until it is within
+# 10 ps of the target. A branch lower in the tree would do it with fewer cells, but
+# every path between the two sets would then lose the reconvergence credit of the branch's
+# common part: with separate roots the tree stage found 3,500 hold misses, most of them scan
+# links and segment inputs.
+# The divider takes the clock straight from the pin, some 490 ps before the core registers, so
+# a register that feeds it keeps the lead where its path could not spare it. At the block's
+# mean arrival the reset sample's path missed setup by 8 ps at sign-off.
+set divider_cell [get_cells -filter "is_sequential == true" u_clock_divider.*]
+set divider_input [get_pins [get_full_name $divider_cell]/D]
+foreach cell [get_fanin -to $divider_input -flat -only_cells -startpoints_only] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  set index [lsearch -exact [lmap sink $top_sinks {get_full_name $sink}] [get_full_name $pin]]
+  if {$index < 0} {
+    continue
+  }
+  set slack [get_property [lindex [find_timing_paths -from $pin -to $divider_input -path_delay max -scenes slow] 0] slack]
+  if {$slack < $lead + 30.0} {
+    set top_sinks [lreplace $top_sinks $index $index]
+    lappend lead_sinks $pin
+    puts [format "ECO: %s keeps the lead, %.1f ps of setup into the divider" [get_full_name $cell] $slack]
+  }
+}
+
+set target [dict get [group_arrivals] partition]
+for {set round 0} {$round < 3} {incr round} {
+  set leaves [dict create]
+  foreach pin $top_sinks {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set inserted 0
+  dict for {net pins} $leaves {
+    if {$target - [mean_arrival $pins] > 10.0} {
+      set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+      delay_in_front [get_property [get_cells -of_objects $driver] ref_name] [lmap pin $pins {get_full_name $pin}] \
+        eco_clock_leaf
+      incr inserted
+    }
+  }
+  puts [format "ECO: leaf round %d, %d leaves, %d delay cells, other core registers at %.1f ps against %.1f" \
+    $round [dict size $leaves] $inserted [mean_arrival $top_sinks] $target]
+  if {$inserted == 0} {
+    break
+  }
+}
+
+# DIVIDER STATE AS DATA
+# The registers moved later behind the tree stage's delay cells on the divider's state, so that
+# branch takes more, on extracted wires, until hold is met there again. Left to the repair, the
+# buffers stood behind the gate where the reset sample's path joins, whose setup they then took.
+set divider_clock [get_pins [get_full_name $divider_cell]/CLK]
+set divider_net [get_nets -of_objects [get_pins [get_full_name $divider_cell]/QN]]
+set divider_inverter [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+  [get_pins u_clock_divider.u_clock_buffer/A]] -filter "direction == output"]]]
+set data_loads {}
+foreach pin [get_pins -of_objects $divider_net -filter "direction == input"] {
+  set load [get_full_name [get_cells -of_objects $pin]]
+  if {$load ne $divider_inverter && ![string match scan_out_gate_* $load]} {
+    lappend data_loads [get_full_name $pin]
+  }
+}
+unset_dont_touch $divider_net
+for {set round 0} {$round < 8} {incr round} {
+  set slack [get_property [lindex [find_timing_paths -from $divider_clock -through [get_pins $data_loads] \
+    -path_delay min -scenes {fast shift_fast}] 0] slack]
+  if {$slack >= 10.0} {
+    break
+  }
+  delay_in_front BUFx2_ASAP7_75t_L $data_loads eco_divider_state
+  set data_loads [lmap pin [get_pins -of_objects $divider_net -filter "direction == input"] {get_full_name $pin}]
+  set data_loads [lsearch -all -inline -glob $data_loads eco_divider_state*]
+}
+puts [format "ECO: %d delay cells on the divider state's data branch, hold %.1f ps there" $round $slack]
+
 # Table bus skew: the requests from the bridge reach the outer columns over up to 450 um of
 # wire, which the sign-off extraction reads about 5% slower than this stage (23 ps on the
 # longest). A column whose request ends have less than 25 ps of setup here takes one more delay
@@ -198,23 +282,58 @@ foreach cell [get_cells "clock_root* clock_trunk* clock_tap_* top_clock_root* cl
   set_dont_touch $cell
 }
 
+# STALE HOLD BUFFERS
+# The tree and route stages padded hold against a tree that this round has since moved by up
+# to 60 ps, and the padding stood on shared ends of long paths: one table response carried
+# eight such buffers (190 ps) with 131 ps of hold left and missed setup by 3 ps. Every hold
+# buffer comes out, and the repair below puts back those that the balanced tree needs.
+set stale_nets {}
+set stale {}
+foreach cell [get_cells -quiet hold*] {
+  if {![string match BUF* [get_property $cell ref_name]]} {
+    continue
+  }
+  lappend stale [get_full_name $cell]
+  foreach pin [get_pins -of_objects $cell] {
+    lappend stale_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+  dict unset placed [[$block findInst [get_full_name $cell]] getId]
+}
+if {[llength $stale]} {
+  remove_buffers {*}$stale
+}
+set kept 0
+foreach name [lsort -unique $stale_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    incr kept
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+# Each buffer joined its two nets into one, which keeps one of the names.
+if {$kept != [llength [lsort -unique $stale_nets]] - [llength $stale]} {
+  error "ECO: $kept nets left of [llength [lsort -unique $stale_nets]] around [llength $stale] removed buffers"
+}
+puts "ECO: [llength $stale] hold buffers taken out, $kept nets to route afresh"
+
 # REPAIR
-# Setup on the scan ports is left out, as in the route stage. Setup and hold are repaired in
-# one call, which also takes the scan enable's paths, now that it has a minimum budget. The
-# sign-off extraction reads long wires about 5% slower than this one: two table request ends,
-# 450 um of wire from the bridge to the far partitions, came 23 ps short of this stage's figure
-# with 10 ps of margin, so setup aims 30 ps beyond the clock.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
+# Setup and hold are repaired in one call, in both modes. The sign-off extraction reads long
+# wires about 5% slower than this one: two table request ends, 450 um of wire from the bridge
+# to the far partitions, came 23 ps short of this stage's figure with 10 ps of margin, so setup
+# aims 30 ps beyond the clock.
 repair_timing -setup_margin 30 -hold_margin 5
-unset_path_exceptions -setup -from [get_ports scan_in*]
-unset_path_exceptions -setup -to [get_ports scan_out*]
-dict for {id inst} $placed {
-  $inst setPlacementStatus LOCKED
+# Cells that the repair resized may move too, since a wider cell can overlap its neighbours.
+dict for {id entry} $placed {
+  lassign $entry inst master
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
-dict for {id inst} $placed {
-  $inst setPlacementStatus PLACED
+dict for {id entry} $placed {
+  [lindex $entry 0] setPlacementStatus PLACED
 }
 
 # The wires of every net whose pins moved or changed are routed afresh.
@@ -229,7 +348,8 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $placed [$inst getId]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && (![dict exists $placed [$inst getId]] || \
+      [[$inst getMaster] getName] ne [lindex [dict get $placed [$inst getId]] 1])} {
       odb::dbWire_destroy $wire
       incr rerouted
       break
@@ -239,6 +359,12 @@ foreach net [$block getNets] {
 puts "ECO: $rerouted nets routed afresh"
 global_route -end_incremental -congestion_report_file $report_dir/6_eco.congestion.rpt
 detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
+
+# The nets of the removed hold buffers were timed on estimates until they were routed again,
+# which moved one segment input 13 ps against the hold margin. A last repair on extracted wires
+# mends such ends.
+repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 10 -hold_margin 5 \
+  -route_args [list -output_drc $report_dir/6_eco.drc.rpt]
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
@@ -251,26 +377,21 @@ write_verilog $stage_dir/6_eco.v
 # Extraction comes after the database is written, because it drops the router's patches.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/6_eco.spef
-}
+read_spef $stage_dir/6_eco.spef
 report_timing_summary 6_eco slow
 report_top_paths 6_eco slow
-report_functional_slack 6_eco
 report_clock_latency -include_internal_latency -digits 1 > $report_dir/6_eco.latency.rpt
 report_clock_skew -digits 1 >> $report_dir/6_eco.latency.rpt
 set partition_arrivals [lsort -real [lmap pin $partition_pins {get_property $pin arrival_max_rise}]]
-set top_arrivals [lsort -real [lmap pin $top_sinks {get_property $pin arrival_max_rise}]]
-set control_arrivals [lsort -real [lmap pin $control_sinks {get_property $pin arrival_max_rise}]]
-puts [format "ECO: partition pins at %.1f to %.1f ps (registers %.1f ps further), top registers at %.1f to %.1f ps, control registers at %.1f to %.1f ps" \
-  [lindex $partition_arrivals 0] [lindex $partition_arrivals end] $inside [lindex $top_arrivals 0] \
-  [lindex $top_arrivals end] [lindex $control_arrivals 0] [lindex $control_arrivals end]]
-puts [format "HOLD 6_eco: WNS %.1f ps" [sta::worst_slack -min]]
+foreach group {lead top control} {
+  set times [lsort -real [lmap pin [set ${group}_sinks] {get_property $pin arrival_max_rise}]]
+  lappend spans [format "%s registers at %.1f to %.1f ps" $group [lindex $times 0] [lindex $times end]]
+}
+puts [format "ECO: partition pins at %.1f to %.1f ps (registers %.1f ps further), %s" \
+  [lindex $partition_arrivals 0] [lindex $partition_arrivals end] $inside [join $spans ", "]]
 
 # CONSTRAINT AND SUPPLY CHECKS
-# The constraints are read again as written, because the layout frees the scan enable.
-read_sdc $::env(FUNC_SDC)
-check_setup -verbose > $report_dir/6_eco.check_setup.rpt
+check_modes 6_eco
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -108,26 +108,3 @@ proc report_top_paths {stage corner} {
   report_route $stage $corner "into the control registers" -to [get_cells u_control_registers.*]
   report_route $stage $corner "worst" -group_path_count 1 -sort_by_slack
 }
-
-# Setup slack of the functional endpoints alone. The scan ports, the partitions' scan pins and
-# the flops' scan inputs are timed at the core clock here too, since layout leaves the scan
-# enable free, but they carry data only in shift.
-proc report_functional_slack {stage} {
-  set worst 0.0
-  set total 0.0
-  set failing 0
-  set scan_worst 0.0
-  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_full_name [get_property $end endpoint]]
-    set slack [get_property $end slack]
-    if {[string match *scan_in* $pin] || [string match *scan_out* $pin] || [string match */SI $pin]} {
-      set scan_worst [expr {min($scan_worst, $slack)}]
-      continue
-    }
-    set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
-    incr failing
-  }
-  puts [format "FUNCTIONAL %s: setup WNS %.1f ps, TNS %.1f ps over %d endpoints; scan endpoints alone to %.1f ps" \
-    $stage $worst $total $failing $scan_worst]
-}

@@ -175,6 +175,5 @@ estimate_parasitics -placement
 report_utilization 3_place
 report_timing_summary 3_place slow
 report_top_paths 3_place slow
-report_functional_slack 3_place
 
 save_stage 3_place

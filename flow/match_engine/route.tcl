@@ -23,15 +23,10 @@ detailed_route -output_drc $report_dir/5_route.drc.rpt -verbose 1
 # REPAIR ON EXTRACTED WIRES
 # Hold was repaired on the tree's estimate, which put the top's registers some 70 ps later than
 # the routed tree does, so paths from the partitions carry hold buffers that they no longer
-# need. Setup on the scan ports is left out of this round, because they carry data only in shift.
-# The sign-off timer read one table response 5.6 ps later than this repair did, so setup aims
-# 10 ps beyond the clock.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
+# need. The sign-off timer read one table response 5.6 ps later than this repair did, so setup
+# aims 10 ps beyond the clock.
 repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 10 -hold_margin 5 \
   -route_args [list -output_drc $report_dir/5_route.drc.rpt]
-unset_path_exceptions -setup -from [get_ports scan_in*]
-unset_path_exceptions -setup -to [get_ports scan_out*]
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
@@ -44,20 +39,14 @@ write_verilog $stage_dir/5_route.v
 # Extraction comes after the database is written, because it drops the router's patches.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/5_route.spef
-}
+read_spef $stage_dir/5_route.spef
 report_timing_summary 5_route slow
 report_top_paths 5_route slow
-report_functional_slack 5_route
 report_clock_latency -include_internal_latency -digits 1 > $report_dir/5_route.latency.rpt
 report_clock_skew -digits 1 >> $report_dir/5_route.latency.rpt
-puts [format "HOLD 5_route: WNS %.1f ps" [sta::worst_slack -min]]
 
 # CONSTRAINT AND SUPPLY CHECKS
-# The constraints are read again as written, because the layout frees the scan enable.
-read_sdc $::env(FUNC_SDC)
-check_setup -verbose > $report_dir/5_route.check_setup.rpt
+check_modes 5_route
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

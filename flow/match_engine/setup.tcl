@@ -12,34 +12,134 @@ source $::env(FLOW_DIR)/lib/scan.tcl
 # Slow is the setup corner, fast the hold corner. The partitions come in by their own views.
 define_corners slow fast
 foreach corner {slow fast} code {SS FF} {
+  set libraries {}
   foreach vt {LVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    lappend libraries $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
   }
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${code}_nldm_220123.lib
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${code}_nldm_220122.lib.gz
-  read_liberty -corner $corner $view_dir/match_partition_$corner.lib
+  lappend libraries $lib_dir/asap7sc7p5t_SEQ_RVT_${code}_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_RVT_${code}_nldm_220122.lib.gz $view_dir/match_partition_$corner.lib
+  foreach library $libraries {
+    read_liberty -corner $corner $library
+  }
+  set corner_libraries($corner) $libraries
 }
 
-# The top frees only the scan enable. test_mode selects the control clock, and left free it
-# would clock the control registers on both clocks at once.
+# MODES
+# Each mode is timed and repaired against its own constraints as written: function with
+# scan_en and test_mode at 0, shift with test_mode at 1. The corners above are the function
+# mode's scenes, and shift gets a scene of its own at each corner.
+set mode_scenes [dict create func {slow fast} shift {shift_slow shift_fast}]
+
 proc read_stage_constraints {} {
-  global platform
+  global platform corner_libraries
+  set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set_mode func
   read_sdc $::env(FUNC_SDC)
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  unset_case_analysis [get_ports scan_en]
-  # The functional constraints give the scan enable no budget. Freed, it takes the shift
-  # mode's minimum, none before the mean clock arrival, so that hold repair reaches its paths;
-  # without it one scan enable pin missed hold in shift by 17 ps.
-  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+  # A mode needs its scenes before its constraints are read, or the mean clock arrival that
+  # the port delays count from is taken on an untimed design.
+  set_mode shift
+  if {![info exists ::shift_scenes]} {
+    foreach corner {slow fast} {
+      define_scene shift_$corner -mode shift -liberty $corner_libraries($corner)
+    }
+    set ::shift_scenes 1
+  }
+  read_sdc $::env(SHIFT_SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
 }
+
+# Worst slack and total negative slack of one mode, over its scenes
+proc mode_slack {mode kind} {
+  global mode_scenes
+  set scenes [dict get $mode_scenes $mode]
+  set worst [lindex [find_timing_paths -path_delay $kind -scenes $scenes -sort_by_slack] 0]
+  if {$worst eq ""} {
+    return {}
+  }
+  set total 0.0
+  foreach end [find_timing_paths -path_delay $kind -scenes $scenes -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $end slack]}]
+  }
+  return [list [get_property $worst slack] $total]
+}
+
+# Each mode's section of the report starts with a line 'mode NAME'.
+proc report_timing_summary {name corner} {
+  global report_dir mode_scenes
+  set file $report_dir/$name.timing.rpt
+  set handle [open $file w]
+  dict for {mode scenes} $mode_scenes {
+    puts $handle "mode $mode"
+    foreach kind {max min} {
+      set slack [mode_slack $mode $kind]
+      if {![llength $slack]} {
+        puts $handle "worst slack $kind none"
+        continue
+      }
+      puts $handle [format "worst slack %s %.1f\ntns %s %.1f" $kind [lindex $slack 0] $kind [lindex $slack 1]]
+    }
+    set setup [mode_slack $mode max]
+    set hold [mode_slack $mode min]
+    puts [format "TIMING %s %s: setup WNS %s ps, TNS %s ps; hold WNS %s ps" $name $mode \
+      {*}[lmap value [list [lindex $setup 0] [lindex $setup 1] [lindex $hold 0]] \
+        {expr {$value eq "" ? "none" : [format %.1f $value]}}]]
+  }
+  close $handle
+  foreach mode [dict keys $mode_scenes] {
+    lassign [dict get $mode_scenes $mode] slow fast
+    set handle [open $file a]
+    puts $handle "\n=== $mode setup at $slow, hold at $fast"
+    close $handle
+    report_checks -path_delay max -scenes $slow -group_path_count 20 -format end -digits 1 >> $file
+    report_checks -path_delay min -scenes $fast -group_path_count 20 -format end -digits 1 >> $file
+  }
+  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew capacitance input_pin fanout} \
+    -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# Constraint check of each mode, into one report
+proc check_modes {name} {
+  global report_dir mode_scenes
+  set file $report_dir/$name.check_setup.rpt
+  file delete $file
+  foreach mode [dict keys $mode_scenes] {
+    set_mode $mode
+    check_setup -verbose >> $file
+  }
+  set_mode func
+}
+
+# Core registers that launch beats and table requests into the partitions
+proc lead_registers {} {
+  set names {}
+  foreach cell [get_fanin -to [get_pins "u_partition_*/beat_in_* u_partition_*/table_request_*"] -flat \
+    -only_cells -startpoints_only] {
+    set name [get_full_name $cell]
+    if {[get_property $cell is_sequential] && ![string match u_partition_* $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# These registers are clocked this far ahead of the block's mean arrival, because the
+# partitions' beat and table inputs take most of the cycle inside. A first round that brought
+# them level left seven table request ends up to 14 ps short of setup.
+set lead 30.0
 
 # CELL CHOICE
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_R
