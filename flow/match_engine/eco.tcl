@@ -39,23 +39,18 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# The tree inside a partition, as its slow view gives it: the mean of the shortest and the
-# longest clock path at the fastest input slew.
+# The tree inside a partition: the mean arrival at its registers and memories behind its clock
+# pin, from its own database at the slow corner. Its view gives only the shortest and the longest
+# path, whose midpoint fell 25 ps short of the mean in a flat session.
 proc partition_inside {} {
-  global view_dir
-  set handle [open $view_dir/match_partition_slow.lib]
-  set lines [split [read $handle] "\n"]
+  global stage_dir
+  set handle [open $stage_dir/partition_clock.txt]
+  set text [read $handle]
   close $handle
-  set total 0.0
-  foreach kind {min max} {
-    set start [lsearch -regexp $lines "timing_type : ${kind}_clock_tree_path"]
-    set row [lsearch -regexp -start $start $lines {values\(}]
-    if {$start < 0 || ![regexp {values\("([0-9.]+)} [lindex $lines $row] -> first]} {
-      error "the partition view has no $kind clock tree path"
-    }
-    set total [expr {$total + $first}]
+  if {![regexp {inside ([0-9.]+)} $text -> inside]} {
+    error "partition_clock.txt gives no mean arrival"
   }
-  return [expr {$total / 2}]
+  return $inside
 }
 
 # A delay cell in front of the given load pins, beside the first of them.

@@ -99,7 +99,18 @@ $(eval $(call top_stage,2_floorplan,synth,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/
 $(eval $(call top_stage,3_place,2_floorplan,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/2_floorplan.odb))
 $(eval $(call top_stage,4_cts,3_place,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/3_place.odb))
 $(eval $(call top_stage,5_route,4_cts,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/4_cts.odb))
-$(eval $(call top_stage,6_eco,5_route,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/5_route.odb))
+$(eval $(call top_stage,6_eco,5_route,$(TOP_FLOW)/eco.tcl $(TOP_DIR)/partition_clock.txt,$(TOP_DIR)/5_route.odb $(TOP_DIR)/partition_clock.txt))
+
+# PARTITION CLOCK
+# The ECO round balances the top's registers against the partitions' mean clock arrival, which
+# their views do not give, so it is read from the partition's final database.
+$(TOP_DIR)/partition_clock.txt: $(PARTITION_DIR)/6_eco.odb $(TOP_FLOW)/partition_clock.tcl $(FUNC_SDC)
+	@mkdir -p $(TOP_LOG_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DB=$(PARTITION_DIR)/6_eco.odb PARTITION_SPEF=$(PARTITION_DIR)/6_eco.spef \
+	  PARTITION_SDC=$(FUNC_SDC) PARTITION_CLOCK=$@.partial \
+	  $(LAYOUT_RUN) -log $(TOP_LOG_DIR)/partition_clock.log $(TOP_FLOW)/partition_clock.tcl > /dev/null \
+	  || { tail -20 $(TOP_LOG_DIR)/partition_clock.log; exit 1; }
+	mv $@.partial $@
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
