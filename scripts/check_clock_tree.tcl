@@ -143,7 +143,8 @@ foreach partition $partitions {
     set own [lsort -real $times($key)]
     judge "$partition insertion from its pin" [expr {[lindex $own end] - $start}] $partition_insertion_limit \
         "([lindex [array get where $key,[lindex $own end]] 1])"
-    judge "$partition skew" [expr {[lindex $own end] - [lindex $own 0]}] $partition_skew_limit ""
+    judge "$partition skew" [expr {[lindex $own end] - [lindex $own 0]}] $partition_skew_limit \
+        "(earliest [lindex [array get where $key,[lindex $own 0]] 1])"
 }
 
 puts "CLOCK TREE: $flat_corner, $failures failed"
