@@ -357,8 +357,10 @@ detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 
 # The nets of the removed hold buffers were timed on estimates until they were routed again,
 # which moved one segment input 13 ps against the hold margin. A last repair on extracted wires
-# mends such ends.
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 10 -hold_margin 5 \
+# mends such ends. Its hold margin is 10 ps, because a flat session reads the port registers'
+# hold against the block's mean arrival, and read the scan enable's path to one register 8 ps
+# worse than this stage (-0.5 ps at the fast corner in shift, with a margin of 5).
+repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 10 -hold_margin 10 \
   -route_args [list -output_drc $report_dir/6_eco.drc.rpt]
 filler_placement $fill_masters
 global_connect
