@@ -130,3 +130,13 @@ so every figure here is an estimate.
      - 0
      - 3,792 um2 cells
      - 4db8a6c
+   * - ``top_ports_and_modes``
+     - top
+     - ECO round, sign-off timing checks, flat timing
+     - +1.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 164,074 um2, 80.4% (flow)
+     - 7318a8b
