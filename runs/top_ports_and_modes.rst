@@ -171,9 +171,11 @@ not found the cause.
 Not run, and weak
 -----------------
 
-- The top's whole sign-off and its other checks (placement, routing, DRC, LVS, drop, power,
-  equivalence, gate-level runs) were not run on this layout. The ECO round changes cells and
-  wires, so they must run again.
+- On this layout we ran, besides the timing checks above, ``make check-reports-top`` (0 failed),
+  ``make check-floorplan-top`` (0 failed), ``make top-equiv`` (equivalent, 2 s) and
+  ``make scan-shift-top`` (SCAN PASS, 76 chains). The top's whole sign-off and its other checks
+  (placement, routing, DRC, LVS, drop, power, gate-level runs, mutants) were not run. The ECO
+  round changes cells and wires, so they must run again.
 - The partition's layout is unchanged, so its skew in place stays at 58.4 ps until its tree
   stage changes.
 - Setup at sign-off (+1.6 ps), flat setup at SS (+1.5 ps) and the reset sample's distance from
