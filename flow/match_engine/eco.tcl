@@ -360,8 +360,8 @@ detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 # mends such ends. Its hold margin is 10 ps, because a flat session reads the port registers'
 # hold against the block's mean arrival, and read the scan enable's path to one register 8 ps
 # worse than this stage (-0.5 ps at the fast corner in shift, with a margin of 5).
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 10 -hold_margin 10 \
-  -route_args [list -output_drc $report_dir/6_eco.drc.rpt]
+source tools/routed_repair.tcl
+repair_on_routes $platform/rcx_patterns.rules 10 10 $report_dir/6_eco.drc.rpt
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

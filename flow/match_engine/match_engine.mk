@@ -98,8 +98,8 @@ endef
 $(eval $(call top_stage,2_floorplan,synth,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl,$(TOP_DIR)/synth.v))
 $(eval $(call top_stage,3_place,2_floorplan,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/2_floorplan.odb))
 $(eval $(call top_stage,4_cts,3_place,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/3_place.odb))
-$(eval $(call top_stage,5_route,4_cts,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/4_cts.odb))
-$(eval $(call top_stage,6_eco,5_route,$(TOP_FLOW)/eco.tcl $(TOP_DIR)/partition_clock.txt,$(TOP_DIR)/5_route.odb $(TOP_DIR)/partition_clock.txt))
+$(eval $(call top_stage,5_route,4_cts,$(TOP_FLOW)/route.tcl tools/routed_repair.tcl,$(TOP_DIR)/4_cts.odb))
+$(eval $(call top_stage,6_eco,5_route,$(TOP_FLOW)/eco.tcl tools/routed_repair.tcl $(TOP_DIR)/partition_clock.txt,$(TOP_DIR)/5_route.odb $(TOP_DIR)/partition_clock.txt))
 
 # PARTITION CLOCK
 # The ECO round balances the top's registers against the partitions' mean clock arrival, which

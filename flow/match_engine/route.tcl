@@ -25,8 +25,8 @@ detailed_route -output_drc $report_dir/5_route.drc.rpt -verbose 1
 # the routed tree does, so paths from the partitions carry hold buffers that they no longer
 # need. The sign-off timer read one table response 5.6 ps later than this repair did, so setup
 # aims 10 ps beyond the clock.
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 10 -hold_margin 5 \
-  -route_args [list -output_drc $report_dir/5_route.drc.rpt]
+source tools/routed_repair.tcl
+repair_on_routes $platform/rcx_patterns.rules 10 5 $report_dir/5_route.drc.rpt
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
