@@ -64,6 +64,25 @@ check-vt: $(PARTITION_LAST_NETLIST) $(TOP_LAST_NETLIST)
 check-withdrawn-top:
 	scripts/check_withdrawn.sh $(wildcard $(TOP_DIR)/synth.v $(TOP_DIR)/*.def $(TOP_DIR)/*.gds)
 
+# PLACED CELLS
+# Each level's final database is counted by class into a table under runs/. The commit named
+# is the checkout's at counting time, marked when the flow's inputs have changes beside it.
+PLACED_CELL_TABLES := runs/placed_cells_$(PARTITION).txt runs/placed_cells_$(TOP).txt
+COUNT_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- flow constraints rtl tools),+changes)
+COUNT_SCRIPT := scripts/count_placed_cells.tcl
+
+define placed_cells_rule
+runs/placed_cells_$(1).txt: $(2) $(COUNT_SCRIPT)
+	@mkdir -p build/placed_cells
+	env COUNT_DB=$$< COUNT_TABLE=$$@ COUNT_COMMIT=$$(COUNT_COMMIT) $$(LAYOUT_RUN) $(COUNT_SCRIPT) \
+	  > build/placed_cells/$(1).log 2>&1 || { tail -20 build/placed_cells/$(1).log; exit 1; }
+endef
+$(eval $(call placed_cells_rule,$(PARTITION),$(PARTITION_DIR)/$(PARTITION_LAST_STAGE).odb))
+$(eval $(call placed_cells_rule,$(TOP),$(TOP_DIR)/$(TOP_LAST_STAGE).odb))
+
+.PHONY: placed-cells
+placed-cells: $(PLACED_CELL_TABLES)
+
 # FLAT TIMING, CLOCK TREE AND IR TOTAL
 # These read what the sign-off runs wrote: each level's final netlist, its parasitics and its report.
 SIGNOFF_RUN_DIR := build/signoff-runs
