@@ -167,3 +167,195 @@ proc stitch_scan_chains {chains scan_in scan_out} {
   puts "SCAN: $total flops on $chains chains, longest $longest"
   return $longest
 }
+
+# The net that feeds a chain's first scan input, behind the port's buffers
+proc chain_head_net {port} {
+  set net [port_net $port]
+  for {set step 0} {$step < 16} {incr step} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set next [$other getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  error "no scan input behind $port"
+}
+
+# The buffer that drives a scan output. Repairs may have rebuilt the way from the chain's
+# last flop to it, even through inverters of the functional logic, so the last flop of the
+# new order drives that buffer straight.
+proc chain_tail_buffer {port} {
+  foreach iterm [[port_net $port] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  error "scan: $port has no buffer"
+}
+
+# Takes out buffers and inverters that drive nothing, and their nets, until none is left.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [$master isSequential] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      set input_net [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 0 && [llength [$input_net getBTerms]] == 0} {
+        odb::dbNet_destroy $input_net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# Once the tree is built, the chains are stitched again leaf by leaf, so that most links join
+# two flops of one clock leaf, whose common clock path leaves them no skew. A link between
+# leaves sees their skew at hold. Chains kept their strip and their ports; each runs up the
+# west half of its strip and down the east half, leaf after leaf.
+proc order_scan_chains_by_leaf {chains scan_in scan_out} {
+  set block [ord::get_db_block]
+  set heads {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend heads [chain_head_net "$scan_in\[$chain\]"]
+  }
+
+  # LEAVES
+  set leaves {}
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [$clock_net getName] [list $inst $x $y]
+    [$inst findITerm SI] disconnect
+    incr total
+  }
+  set clusters {}
+  dict for {leaf flops} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+      incr sum_x [lindex $flop 1]
+      incr sum_y [lindex $flop 2]
+    }
+    set count [llength $flops]
+    lappend clusters [list $flops [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+  }
+  set clusters [lsort -integer -index 1 $clusters]
+
+  # STRIPS
+  set strips {}
+  set strip {}
+  set filled 0
+  set chain 0
+  foreach cluster $clusters {
+    lappend strip $cluster
+    incr filled [lindex $cluster 3]
+    if {$chain < $chains - 1 && $filled >= ($chain + 1) * $total / $chains} {
+      lappend strips $strip
+      set strip {}
+      incr chain
+    }
+  }
+  lappend strips $strip
+  if {[llength $strips] != $chains} {
+    error "scan: [llength $strips] strips of leaves for $chains chains"
+  }
+
+  # STITCHING
+  set longest 0
+  set links_between 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set strip [lindex $strips $chain]
+    set length 0
+    foreach cluster $strip {
+      incr length [lindex $cluster 3]
+    }
+    set west {}
+    set east {}
+    set count 0
+    foreach cluster $strip {
+      if {$count < $length / 2} {
+        lappend west $cluster
+      } else {
+        lappend east $cluster
+      }
+      incr count [lindex $cluster 3]
+    }
+    set order {}
+    foreach cluster [lsort -integer -increasing -index 2 $west] {
+      lappend order {*}[lsort -integer -increasing -index 2 [lindex $cluster 0]]
+    }
+    foreach cluster [lsort -integer -decreasing -index 2 $east] {
+      lappend order {*}[lsort -integer -decreasing -index 2 [lindex $cluster 0]]
+    }
+    incr links_between [expr {[llength $strip] - 1}]
+
+    set previous [lindex $heads $chain]
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    set buffer [chain_tail_buffer "$scan_out\[$chain\]"]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $previous
+    if {[llength $order] > $longest} {
+      set longest [llength $order]
+    }
+    puts "SCAN: chain $chain has [llength $order] flops on [llength $strip] leaves"
+  }
+  set removed [remove_unloaded_buffers]
+
+  # Scan nets of the old order that no longer reach a scan input
+  foreach net [$block getNets] {
+    if {[string match scan_chain_* [$net getName]] && [llength [$net getITerms]] == 1} {
+      [lindex [$net getITerms] 0] disconnect
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "SCAN: $total flops on [dict size $leaves] leaves, $links_between links between leaves, longest chain $longest, $removed unloaded buffers removed"
+  return $longest
+}

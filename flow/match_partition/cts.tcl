@@ -140,6 +140,12 @@ foreach pin $macro_clock_pins {
     [$macro getName] [$buffer getName] [$best getName] $best_arrival $word_arrival]
   incr index
 }
+
+# SCAN ORDER
+set longest [order_scan_chains_by_leaf [llength [get_ports scan_in*]] scan_in scan_out]
+if {$longest >= 2000} {
+  puts "SCAN: the longest chain has $longest flops, over the limit of 1999"
+}
 detailed_placement
 
 # REPAIR
