@@ -146,6 +146,7 @@ set longest [order_scan_chains_by_leaf [llength [get_ports scan_in*]] scan_in sc
 if {$longest >= 2000} {
   puts "SCAN: the longest chain has $longest flops, over the limit of 1999"
 }
+
 detailed_placement
 
 # REPAIR
@@ -153,11 +154,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 
-# Hold repair may use the delay cells that the platform bars, which take far fewer cells
-# for the port minimum budgets and the scan paths.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-set_dont_use $dont_use_cells
+with_delay_cells {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+}
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
@@ -169,6 +168,7 @@ report_clock_latency -digits 1 > $report_dir/4_cts.clock.rpt
 report_clock_skew -digits 1 >> $report_dir/4_cts.clock.rpt
 report_clock_skew -hold -digits 1 >> $report_dir/4_cts.clock.rpt
 report_timing_summary 4_cts slow
+report_mode_slacks 4_cts
 report_read_path 4_cts
 
 save_stage 4_cts

@@ -5,10 +5,11 @@ set block [ord::get_db_block]
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_eco_before.spef
-foreach corner $corners {
-  read_spef -corner $corner $stage_dir/6_eco_before.spef
+foreach scene $scenes {
+  read_spef -corner $scene $stage_dir/6_eco_before.spef
 }
 report_timing_summary 6_eco_before slow
+report_mode_slacks 6_eco_before
 
 # REPAIR ROUND
 # Only new and resized cells may move: the rest are locked around the legalization.
@@ -21,9 +22,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# test_mode reaches every clock gate's SE pin, and both modes hold it constant, so no repair
+# since placement has judged its slew. It is freed here for an electrical repair on the
+# extracted wires, with 10% of each limit in hand for the difference to sign-off's extraction.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports test_mode]
+
 # Setup and hold are repaired in one call. Separate calls undid each other on port paths whose
 # one input fed both early and late ends.
-repair_timing -skip_pin_swap -setup_margin 5 -hold_margin 2
+repair_timing -skip_pin_swap -setup_margin $setup_margin -hold_margin $eco_hold_margin
 dict for {id inst} $placed {
   $inst setPlacementStatus LOCKED
 }
@@ -59,10 +67,11 @@ save_stage 6_eco
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $stage_dir/6_eco.spef
+foreach scene $scenes {
+  read_spef -corner $scene $stage_dir/6_eco.spef
 }
 report_timing_summary 6_eco slow
+report_mode_slacks 6_eco
 
 # CLOCK TREE
 # Insertion and skew are read at each corner without the OCV derates, which the slack checks carry.
@@ -78,8 +87,7 @@ foreach corner $corners {
 }
 
 # CONSTRAINT AND SUPPLY CHECKS
-# The constraints are read again as written, because the layout frees the scan and test inputs.
-read_sdc $::env(FUNC_SDC)
+set_mode func
 check_setup -verbose > $report_dir/6_eco.check_setup.rpt
 foreach net {VDD VSS} {
   check_power_grid -net $net

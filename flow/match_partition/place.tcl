@@ -17,6 +17,11 @@ if {$longest >= 2000} {
 
 # PORT BUFFERS
 # Every switching port meets a buffer first, so its outside load never reaches the logic.
+# Buffering and electrical repair skip an input under case analysis, and the functional mode
+# holds scan_en and test_mode at 0. Both are freed until repair_design has buffered them,
+# because test_mode alone reaches every clock gate's SE pin.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
@@ -24,7 +29,10 @@ global_placement -timing_driven -density $density -skip_initial_place
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+# Both modes hold test_mode's net constant, so no repair before the ECO round judges its
+# slew again. 10% of each slew limit is kept in hand.
+repair_design -slew_margin 10
+set_case_analysis 0 $test_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -verbose
@@ -36,6 +44,7 @@ estimate_parasitics -placement
 # REPORTS
 report_utilization 3_place
 report_timing_summary 3_place slow
+report_mode_slacks 3_place
 
 report_read_path 3_place
 

@@ -5,10 +5,13 @@ load_stage 4_cts 1
 global_route -congestion_report_file $report_dir/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_summary 5_global_route slow
+report_mode_slacks 5_global_route
 
 # Repair on global routes, then legal places for what it added
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+with_delay_cells {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -28,17 +31,17 @@ write_verilog $stage_dir/5_route.v
 # Extraction comes after the database is written, because it drops the router's patches.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/5_route.spef
-foreach corner $corners {
-  read_spef -corner $corner $stage_dir/5_route.spef
+foreach scene $scenes {
+  read_spef -corner $scene $stage_dir/5_route.spef
 }
 report_timing_summary 5_route slow
+report_mode_slacks 5_route
 report_read_path 5_route
 report_clock_latency -digits 1 > $report_dir/5_route.clock.rpt
 report_clock_skew -digits 1 >> $report_dir/5_route.clock.rpt
 
 # CONSTRAINT AND SUPPLY CHECKS
-# The constraints are read again as written, because the layout frees the scan and test inputs.
-read_sdc $::env(FUNC_SDC)
+set_mode func
 check_setup -verbose > $report_dir/5_route.check_setup.rpt
 foreach net {VDD VSS} {
   check_power_grid -net $net
