@@ -130,3 +130,13 @@ so every figure here is an estimate.
      - 0
      - 3,792 um2 cells
      - 4db8a6c
+   * - ``match_partition_placed_size``
+     - partition
+     - ECO round, sign-off timing and clocks
+     - -7.3
+     - -83.5
+     - +5.5
+     - not recorded
+     - 0
+     - 17,073 um2 cells
+     - c441242
