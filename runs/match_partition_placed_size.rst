@@ -147,8 +147,8 @@ scan_en and test_mode at 0), ``make scan-shift-partition`` shifts through all 12
 wrong bit, ``make check-floorplan-partition`` passes, and the SLVT share is 8.7% of the
 partition's cells (``scripts/check_vt.py`` on the partition's netlist and the top's netlist of
 6f853ad). Sign-off's timing checks pass but for setup at the slow corner in function, which
-fails by 7.3 ps on 26 item input ends (83.5 ps in all). Sign-off's clock checks were started
-with the timing run (``so_timing_9``).
+fails by 7.3 ps on 26 item input ends (83.5 ps in all). In the same run (``so_timing_9``) the
+clocks, constrained, exceptions and sdc checks pass.
 
 What was not run
 ----------------
