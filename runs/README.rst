@@ -140,3 +140,13 @@ so every figure here is an estimate.
      - 0
      - 164,074 um2, 80.4% (flow)
      - 7318a8b
+   * - ``match_partition_placed_size``
+     - partition
+     - ECO round, sign-off timing and clocks
+     - -7.3
+     - -83.5
+     - +5.5
+     - not recorded
+     - 0
+     - 17,073 um2 cells
+     - c441242

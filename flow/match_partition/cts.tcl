@@ -49,6 +49,13 @@ foreach word_pin $word_clock_pins {
   set word_arrival [expr {$word_arrival + [get_property $word_pin arrival_max_rise]}]
 }
 set word_arrival [expr {$word_arrival / [llength $word_clock_pins]}]
+set word_earliest ""
+foreach word_pin $word_clock_pins {
+  set arrival [get_property $word_pin arrival_max_rise]
+  if {$word_earliest eq "" || $arrival < $word_earliest} {
+    set word_earliest $arrival
+  }
+}
 
 # Only leaves of the free tree qualify; those behind the clock gates would gate the macros.
 set leaf_buffers {}
@@ -124,7 +131,11 @@ foreach pin $macro_clock_pins {
     estimate_parasitics -placement
     set arrival [get_property $macro_pin arrival_max_rise]
     set error [expr {abs($arrival - $word_arrival)}]
-    if {$best eq "" || $error < $best_error} {
+    # A feed above the leaf is taken only where the macro still arrives no earlier than the
+    # earliest word register. An earlier macro sets the partition's skew: one fed two levels up
+    # arrived 17 ps before every register in the routed layout.
+    set early [expr {$level > 0 && $arrival < $word_earliest}]
+    if {!$early && ($best eq "" || $error < $best_error)} {
       set best $feed
       set best_error $error
       set best_arrival $arrival
@@ -139,6 +150,12 @@ foreach pin $macro_clock_pins {
   puts [format "CTS: %s clocked by %s from %s, arrival %.1f ps against %.1f ps at the word registers" \
     [$macro getName] [$buffer getName] [$best getName] $best_arrival $word_arrival]
   incr index
+}
+
+# SCAN ORDER
+set longest [order_scan_chains_by_leaf [llength [get_ports scan_in*]] scan_in scan_out]
+if {$longest >= 2000} {
+  puts "SCAN: the longest chain has $longest flops, over the limit of 1999"
 }
 detailed_placement
 
