@@ -59,7 +59,7 @@ top-views: $(PARTITION_VIEW_MARKS)
 
 # SYNTHESIS
 # The partition stays a black box, timed by its slow view.
-$(TOP_DIR)/synth.key: FORCE
+$(TOP_DIR)/synth.key: build/platform/asap7.key $(PARTITION_VIEW_MARKS) FORCE
 	@scripts/stage_key.sh $@ build/platform/asap7.key $(SYNTH_SCRIPT) tools/tools.mk $(TOP_RTL_FILES) \
 	  $(TOP_FUNC_SDC) $(PARTITION_LEF) $(PARTITION_VIEW_DIR)/$(PARTITION)_slow.lib \
 	  -- "$(TOOL_VERSIONS)" "$(SYNTH_ENV)"
@@ -81,9 +81,11 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 # LAYOUT STAGES
-# Each stage reads the database of the one before and writes an ODB and a DEF.
+# Each stage reads the database of the one before and writes an ODB and a DEF. A key is written
+# after the key of the stage before, and after any built file that it reads, so that a clean
+# build writes every key from complete inputs and the next make finds them unchanged.
 define top_stage
-$(TOP_DIR)/$(1).key: FORCE
+$(TOP_DIR)/$(1).key: $(TOP_DIR)/$(2).key $(5) FORCE
 	@scripts/stage_key.sh $$@ $(TOP_DIR)/$(2).key $(TOP_STAGE_COMMON) $(3) $(PARTITION_LEF) $(PARTITION_LIBS) \
 	  -- "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)"
 
@@ -99,7 +101,7 @@ $(eval $(call top_stage,2_floorplan,synth,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/
 $(eval $(call top_stage,3_place,2_floorplan,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/2_floorplan.odb))
 $(eval $(call top_stage,4_cts,3_place,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/3_place.odb))
 $(eval $(call top_stage,5_route,4_cts,$(TOP_FLOW)/route.tcl tools/routed_repair.tcl,$(TOP_DIR)/4_cts.odb))
-$(eval $(call top_stage,6_eco,5_route,$(TOP_FLOW)/eco.tcl tools/routed_repair.tcl $(TOP_DIR)/partition_clock.txt,$(TOP_DIR)/5_route.odb $(TOP_DIR)/partition_clock.txt))
+$(eval $(call top_stage,6_eco,5_route,$(TOP_FLOW)/eco.tcl tools/routed_repair.tcl $(TOP_DIR)/partition_clock.txt,$(TOP_DIR)/5_route.odb $(TOP_DIR)/partition_clock.txt,$(TOP_DIR)/partition_clock.txt))
 
 # PARTITION CLOCK
 # The ECO round balances the top's registers against the partitions' mean clock arrival, which
