@@ -23,15 +23,22 @@ Levels and parameters
    * - level
      - module
      - count
-     - planned cells
+     - synthesized cells
+     - placed cells
    * - top
      - ``match_engine``
      - 1
-     - 27,000
+     - 16,300
+     - 27,700
    * - partition
      - ``match_partition``
      - 6
-     - 45,000 each
+     - 45,800 each
+     - 56,700 each
+
+The engine holds about 291,000 synthesized cells and 368,000 placed ones (without taps, fill and
+macros), which section Placed size derives. The requirements plan about 300,000 placed cells and
+45,000 and 27,000 synthesized ones per level, so the placed total is 23% over the plan.
 
 The sizes are set in the package ``match_pkg``.
 
@@ -44,6 +51,57 @@ The sizes are set in the package ``match_pkg``.
      - meaning
    * - ``WALKERS``
      - 4
+
+Placed size
+-----------
+
+We count the placed cells of each level by class on its final database (``make placed-cells``,
+tables in ``runs/``). Per partition, the 45,804 synthesized cells hold 19,766 scan flops, 77 clock
+gates and 25,961 cells of logic, and layout adds the following.
+
+.. list-table:: Cells added in layout, per partition and at the top
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class
+     - partition
+     - top
+     - cause
+   * - clock tree
+     - 1,509
+     - 330
+     - 16 macros and 19,766 flops on a 60 ps skew budget
+   * - port buffers
+     - 1,080
+     - 795
+     - one on every port
+   * - setup repair
+     - 4,230
+     - 2,220
+     - the read path and the port budgets
+   * - hold buffers on chain hops and ports
+     - 2,517
+     - 2,943
+     - the specification's port minimum of -30 ps
+   * - hold buffers on scan links
+     - 1,112
+     - 1,854
+     - links between clock leaves
+   * - hold buffers on functional paths
+     - 719
+     - 1,373
+     - skew between leaves
+   * - long-wire and slew repeaters
+     - 79
+     - 1,379
+     - the 256-bit beat buses across the top
+
+With these the engine places 6 x 56,700 + 27,650 = 367,850 cells. The synthesized logic alone is
+291,000 cells, so about 300,000 placed cells cannot be met at four walkers without cutting
+function: full scan makes the flops 43% of a partition's synthesized cells, and the -30 ps port
+minimum on every chain hop costs about two hold buffers a port. Three walkers would reach 18 bytes
+per cycle, below the 20 that the workload needs, so ``WALKERS`` stays at 4 and the placed total
+stands 23% over the plan. The figures come from the release build (commit f0e3140).
      - walkers per partition, the sizing parameter (4 or 5)
    * - ``LANES``
      - 4
