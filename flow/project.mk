@@ -170,14 +170,15 @@ checks-bad-flow-reports:
 # partition and then on the top. The top is built in a make of its own, which then finds the
 # partition's final views. The project's own checks and the hand-off follow, and every step runs
 # even after one fails. Each run records its figures in runs/signoff.csv. The release is the same
-# build with the release bars (make release).
+# build with the release bars (make release), which compares its figures with the committed record
+# and so cannot write it.
 signoff:
 	$(MAKE) signoff-partition-levels
 	$(MAKE) signoff-top-levels TOP_PARTITION_VIEWS=final
 	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks handoff TOP_PARTITION_VIEWS=final
 
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff-partition-levels: $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_eco.odb $(PARTITION_DIR)/6_final.gds \
   $(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/views/$(corner).done)
