@@ -33,7 +33,7 @@ Measured conflict rate
 ----------------------
 
 The sustained workload (200 flows, 249,836 bytes, 2,048 state IDs in use) was measured at commit
-62b5667. The throughput comes from the sign-off bench run (``signoff run signoff/match_engine.toml
+62b5667, and ``make bench-requests`` gave the same counts again at release 1.0 (commit 8045ac2). The throughput comes from the sign-off bench run (``signoff run signoff/match_engine.toml
 --only design,bench``), and the request counts from ``make bench-requests``, which repeats that run in
 the simulator with a monitor on the request and return ports of every crossbar. Both take the
 window from the beat that completed 10% of the case's bytes to the one that completed 90%, 8,938
