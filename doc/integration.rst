@@ -9,10 +9,9 @@ control clock from it. Segments enter on the west edge, records and state return
 east edge, and AXI4-Lite, clock, resets and scan sit on the south edge. What the ports do is given
 in *Match engine interface*, and the design behind them in *Match engine specification*.
 
-Unless a line names another run, the figures below come from ``make handoff`` on the build of
-commit 6f853ad, whose layouts are those of commit baabc7d (the partition's of commit 551eda0), and
-the clock and drop figures from the sign-off runs of commit b9fcf9d (partition) and 4db8a6c
-(top). They must be read again from the same places after each new layout.
+Unless a line names another run, the figures below come from ``make release`` in a clean clone of
+release 1.0 (commit 8045ac2): the hand-off check, the clock tree check and the drop sum on that
+release's sign-off runs. They must be read again from the same places after each new layout.
 
 Two engines on one chip
 =======================
@@ -153,7 +152,7 @@ width in the netlist, a pin of the wrong direction, a signal pin on M8, two pins
 slow view's insertion 40 ps short, an output 25 ps later in the layout than in its view, and an
 instance of a withdrawn shape.
 
-.. list-table:: Hand-off check on the current build
+.. list-table:: Hand-off check on the release build
    :header-rows: 1
    :widths: 34 33 33
 
@@ -170,7 +169,7 @@ instance of a withdrawn shape.
      -
      - 798 pins agree
    * - port timing, every corner
-     - 2,168 arcs, at most 1.23 ps apart
+     - 2,168 arcs, at most 1.55 ps apart
      - 1,294 arcs, at most 1.03 ps apart
    * - clock insertion, every corner
      - pass
@@ -199,7 +198,7 @@ The insertion caps are there to balance the block with its neighbours on the chi
 The clock tree check across the hierarchy (``make check-clock-tree``, without derates, with the
 constraints' BUFx2 driving ``clk``) reads:
 
-.. list-table:: Insertion from the ``clk`` pin, clock tree check on the sign-off runs
+.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release runs
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -210,41 +209,41 @@ constraints' BUFx2 driving ``clk``) reads:
      - FF
    * - ``core_clk``, latest sink
      - 650 ps
-     - 525.0 ps
-     - 392.7 ps
-     - 319.7 ps
+     - 502.8 ps
+     - 387.4 ps
+     - 324.6 ps
    * - ``control_clk``, latest sink
      - 765 ps
-     - 433.7 ps
-     - 309.7 ps
-     - 238.4 ps
+     - 466.3 ps
+     - 338.1 ps
+     - 264.1 ps
    * - ``core_clk`` skew across the block
      - 120 ps
-     - 107.3 ps
-     - 80.6 ps
-     - 67.1 ps
+     - 51.8 ps
+     - 54.4 ps
+     - 60.3 ps
    * - partition, pin to latest sink
      - 380 ps
-     - 280.6 ps
-     - 208.6 ps
-     - 170.4 ps
+     - 274.5 ps
+     - 205.5 ps
+     - 169.2 ps
    * - skew within a partition
      - 60 ps
-     - 58.4 ps
-     - 41.7 ps
-     - 34.1 ps
+     - 33.2 ps
+     - 31.4 ps
+     - 32.5 ps
 
 The top's Liberty gives the insertion as a function of the slew at ``clk``, and the chip reads it
-there. At 20 ps of slew the latest sink is at 492.96 ps (SS), 371.83 ps (TT) and 303.43 ps (FF) for
-a rising clock, and over the table's 0 to 318.5 ps of slew it runs from 487.2 to 523.8 ps at SS.
-The clock tree check reads more because its BUFx2 driver adds its own delay and slew. The earliest
-sink of the view, 0.28 ps at SS, is the divider's register next to the pin, which the clock tree
-check counts as part of ``control_clk``'s tree. The partition's own Liberty gives 283.74 ps (SS),
-211.27 ps (TT) and 171.37 ps (FF) from its pin at 20 ps. These view figures are from the hand-off
-check on the current build, and they rest on the macro's typical-only view.
+there. At 20 ps of slew the latest sink is at 472.17 ps (SS), 357.06 ps (TT) and 299.48 ps (FF) for
+a rising clock. The clock tree check reads more because its BUFx2 driver adds its own delay and
+slew. The earliest sink of the view, 0.35 ps at SS, is the divider's register next to the pin,
+which the clock tree check counts as part of ``control_clk``'s tree. The partition's own Liberty
+gives 276.93 ps (SS), 206.72 ps (TT) and 169.97 ps (FF) from its pin at 20 ps. These view figures
+rest on the macro's typical-only view.
 
-The top's registers are clocked about 30 ps ahead of the partitions' mean register arrival, and the
-right column's partition pins one delay cell later than the others, for the table requests.
+The 785 top registers that launch beats and table requests into the partitions are clocked about
+30 ps ahead of the partitions' mean register arrival. Every other top register is brought to the
+block's mean arrival over all its registers, which is the reference of the port budgets.
 
 Port budgets
 ============
@@ -278,9 +277,9 @@ arrival. The chip times its side of each port from that point.
      - 2 ns
      - 0 ps
 
-In the layouts of this build the top's own constraints still take the mean over the top's
-registers alone, and flat timing across the hierarchy fails at the top's ports against the mean
-over every register (README, open items).
+The top's own sign-off takes the mean over the top's registers, and flat timing across the
+hierarchy takes it over every register. Both pass every port in the release build
+(``runs/signoff_match_engine.txt`` and ``runs/flat_timing.txt``).
 
 control_phase and the AXI4-Lite master
 ======================================
@@ -430,7 +429,7 @@ The static IR-drop limit of 3% per rail is shared between the levels: 0.5% to th
 (``scripts/bump_sources.py``). A chip grid that feeds the block more sparsely than that must be
 checked again. The SRAM current is taken as 2.0 mW per macro, 192 mW for the 96 macros.
 
-.. list-table:: Static drop, sign-off runs (``runs/ir_total.txt``)
+.. list-table:: Static drop, release runs (``runs/ir_total.txt``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -440,17 +439,17 @@ checked again. The SRAM current is taken as 2.0 mW per macro, 192 mW for the 96 
      - sum
      - left for the chip
    * - VDD
-     - 0.411%
-     - 1.389%
-     - 1.800%
-     - 1.200%
+     - 0.456%
+     - 1.723%
+     - 2.179%
+     - 0.821%
    * - VSS
-     - 0.365%
-     - 1.409%
-     - 1.774%
-     - 1.226%
+     - 0.372%
+     - 1.662%
+     - 2.034%
+     - 0.966%
 
-The top uses 1.389% and 1.409% of its 2.5%. At the workload the block draws 738.5 mW at the typical
+The top uses 1.723% and 1.662% of its 2.5%. At the workload the block draws 739.7 mW at the typical
 corner, 120.3 mW of it in each partition. The partition's LEF writes each M6 supply strap as 5.4 um
 pieces, one for each of the top's M7 straps, so that a drop analysis above it draws the partition's
 current where the straps take it.

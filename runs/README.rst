@@ -150,3 +150,23 @@ so every figure here is an estimate.
      - 0
      - 17,073 um2 cells
      - c441242
+   * - ``release_1_0``
+     - partition
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +3.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 11,273 um2 cells
+     - 8045ac2
+   * - ``release_1_0``
+     - top
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +24.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 3,847 um2 cells
+     - 8045ac2

@@ -1,0 +1,52 @@
+======================
+Release notes, 1.0
+======================
+
+Release 1.0 of the match engine is commit 8045ac2. Its layouts were built from a clean clone of
+that commit with an empty build folder, and its figures are those of the release runs named in the
+README. Later commits change only documents and run records.
+
+What the release holds
+======================
+
+* The RTL of the top (``match_engine``) and the partition (``match_partition``), frozen at commit
+  5328076 with one change since (the partition's loop assertions arm after a held reset).
+* The reference model, the self-checking testbench with 12 runs (the sustained workload among
+  them), the scan shift and four-state benches, and the request counters of the state-to-macro note.
+* Constraints by level and mode (``constraints/``), and the layout flow by stage for both levels,
+  with an ECO round on each routed database (``flow/``).
+* The sign-off configurations and the locked limits (``signoff/``), and the project's own checks
+  (``scripts/``), each seen to fail on a bad input in ``tests/cases/``.
+* ``make handoff``, which writes for each level the GDS, the LEF abstract, Liberty at the slow,
+  typical and fast corners, the netlist, the SPEF and the SDC of each mode, with the top's pin
+  order (``doc/match_engine_pins.txt``) and these notes, and then checks the views against each
+  other and against the final layout's own timing.
+* The specification, interface, integration notes, design review, throughput note and the
+  state-to-macro note (``doc/``).
+
+Known limitations
+=================
+
+* The state macros have a typical-only timing view, so every path through them is an estimate at
+  the slow and fast corners, and their power is the 2.0 mW per macro that the limits give.
+* ASAP7 has no sign-off decks. The DRC deck is the flow's, run on a sample of 10 um windows (56 of
+  280 in the partition and 429 of 2,145 at the top), and it leaves out the rules that stock cells
+  break. LVS traces the GDS's metal and vias to the cells' pins and extracts no device.
+* The top's Liberty views give every arc relative to ``clk`` rising. The five AXI4-Lite outputs
+  that both clocks launch carry the earliest and latest arc over both clocks, and the chip must
+  time the AXI4-Lite port against ``control_clk`` as the integration notes say.
+* The placed size is 367,850 cells, 23% over the 300,000 of the plan. The specification's section
+  Placed size gives the accounting by class and what limits it.
+* The partition's flow times the scan ports with ``scan_en`` free in one session, and only the
+  top's flow times and repairs each mode against its own constraints. Per-mode repair in the
+  partition cost 7 to 11 ps of setup at sign-off on the item inputs.
+* Nine mutants survive the mutant runs, four in the partition and five at the top. Five are
+  taken as equivalent, four of them by reasoning alone, and four change an outcome that the
+  interface leaves free (``own_credit`` survives at both levels). ``runs/mutant_survivors.rst``
+  gives each with its reason.
+* The suggested placement of two engines on one chip has not been laid out.
+
+Open items
+==========
+
+See the README's section Closed and open, which is kept current with the runs.
