@@ -90,10 +90,19 @@ took 3,685 s with the levels already built. Its log lines:
 The top's drop rose from 1.389% to 1.723% (VDD). Its worst point is now a clock trunk buffer at
 the middle of the die (321.4, 177.9 um). We have not traced the rise; the sum stays within the 3%.
 
+Clean clone
+-----------
+
+A second clone of commit 8045ac2 with an empty build folder then ran ``make release`` on the
+15-thread machine while CI ran beside it: both levels to GDS and their views, both release runs,
+every project check and the hand-off, in 4,795 s (80 minutes), exit 0. Every sign-off figure
+equalled the first release run's, but for the simulators' run times, and the excerpts beside this
+file come from it.
+
 What was not run
 ----------------
 
 * Flat timing and the clock tree check read the release runs' netlists and parasitics; both ran
   in ``make release``. The hand-off check ran there too.
-* CI ran on commit f0e3140 in a clean clone with an empty home folder (21 passed, 0 failed, 1,298
-  s). The later commits change the release target, the record and documents only.
+* CI ran in a clean clone with an empty home folder on commit f0e3140 (21 passed, 0 failed,
+  1,298 s) and on commit 754d8bd (21 passed, 0 failed, 1,690 s, beside the release run).

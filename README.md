@@ -10,87 +10,110 @@ layout uses a withdrawn 256-word memory.
 
 ![Routed top level](runs/match_engine_routed.png)
 
+**Release 1.0 is commit 8045ac2.** A clean clone of it with an empty build folder ran
+`make release` (every level rebuilt to GDS with its ECO round, `signoff run --release` whole at
+the partition and then at the top, the project's own checks and the hand-off) on a machine with
+15 threads, and took 80 minutes (4,795 s). Both levels ended in SIGNOFF PASS and every project
+check passed. An earlier release run of the same commit gave the same figures. Later commits change
+only documents, run records and pictures.
+
 ## Targets and results
 
-Figures come from the sign-off command's whole runs on the final layouts, unless a row names
-another run. Both levels were laid out at commit baabc7d (the partition's layout and views are
-those of commit 551eda0). The partition's whole run is on commit b9fcf9d and the top's on commit
-4db8a6c. The testbench figures are from the top's run. Paths through the state memories rest on
-their typical-only timing view and their power on the 2.0 mW per macro that the limits give, so
-those figures are estimates.
+Figures come from that clean-clone run of `make release` on commit 8045ac2, unless a row names
+another run. Paths through the state memories rest on their typical-only timing view and
+their power on the 2.0 mW per macro that the limits give, so those figures are estimates.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| core clock, setup at SS | 689.6 ps, slack >= 0 | +1.8 ps | +10.3 ps | sign-off, slack |
-| hold at FF, both modes | slack >= 0 | +5.6 ps | +9.5 ps | sign-off, slack |
-| clock insertion | 380 ps in a partition, 650 ps to any sink (765 ps control_clk) | 259 ps alone, 280.6 ps in place | 525.0 ps to any core_clk sink, 433.7 ps for control_clk | sign-off, clocks; `make check-clock-tree` at SS |
-| clock skew | 60 ps in a partition, 120 ps across the block | 39.4 ps alone, 58.4 ps in place | 107.3 ps across the block at SS | sign-off, clocks; `make check-clock-tree` |
-| static IR drop per rail | 0.5% partition, 2.5% top, 3% in all | 0.411% VDD, 0.365% VSS | 1.389% VDD, 1.409% VSS | sign-off, ir; `make check-ir-total` (1.80% and 1.77% in all) |
-| power at the workload | | 120.3 mW | 738.5 mW with six partitions | sign-off, power |
-| flat timing across the hierarchy | slack >= 0 | | every chain hop, table path and partition port group met (worst +8.1 ps setup, +36.6 ps hold); the group of all paths fails at the top's own ports (open) | `make check-flat-timing` |
-| SLVT share of cells | at most 35% | 5.0% | 10.6% | `make check-vt` (5.3% in all) |
+| core clock, setup at SS | 689.6 ps, slack >= 0 | +3.7 ps | +24.1 ps | sign-off, slack |
+| hold at FF, both modes | slack >= 0 | +4.0 ps | +11.8 ps | sign-off, slack |
+| clock insertion | 380 ps in a partition, 650 ps to any sink (765 ps control_clk) | 259.2 ps alone, 274.5 ps in place | 502.8 ps to any core_clk sink, 466.3 ps for control_clk | sign-off, clocks; `make check-clock-tree` at SS |
+| clock skew | 60 ps in a partition, 120 ps across the block | 32.0 ps alone, 33.2 ps in place | 51.8 ps across the block at SS | sign-off, clocks; `make check-clock-tree` |
+| static IR drop per rail | 0.5% partition, 2.5% top, 3% in all | 0.456% VDD, 0.372% VSS | 1.723% VDD, 1.662% VSS | sign-off, ir; `make check-ir-total` (2.18% and 2.03% in all) |
+| power at the workload | | 120.3 mW | 739.7 mW with six partitions | sign-off, power |
+| flat timing across the hierarchy | slack >= 0 | | every group passes in both modes at every corner (all paths: worst +17.9 ps setup, +1.2 ps hold) | `make check-flat-timing` |
+| SLVT share of cells | at most 35% | 9.1% | 7.6% | `make check-vt` (9.0% in all) |
 | throughput, sustained workload | 0.83 bytes per walker per cycle, 20 per cycle | | 0.932 and 22.36 | testbench `+test=workload` |
+| bank conflicts, sustained workload | | | 0.84% of requests lost, 0.119 per 100 bytes | `make bench-requests` |
 | walk loop | 4 cycles to the macro pins | | held in every run | loop-bound assertion in the RTL |
-| equivalence, last netlist against the RTL | proved | proved in 9 s | proved in 3 s | `make partition-equiv top-equiv` |
-| withdrawn memory shapes | none | none | none | `make check-withdrawn` |
-| outline | 2:1 top, 62% partition at the start | 195.4 x 136.4 um | 642.1 x 321.0 um | sign-off, placement |
-| cells | about 300,000 as placed | 45,804 synthesized, 66,807 placed | 16,320 synthesized, 27,489 placed | sign-off, size and placement |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 16 of 20 | 100% lines and branches; 28 of 30 and 15 of 20 | sign-off, coverage and mutants |
+| equivalence, last netlist against the RTL | proved | proved | proved | sign-off, equiv; `make partition-equiv top-equiv` in CI |
+| withdrawn memory shapes | none | none | none | `make check-withdrawn`, the hand-off check |
+| outline | 2:1 top, 62% partition at the start; die at most 26,700 and 206,200 um2 | 195.4 x 136.4 um (26,639 um2) | 642.1 x 321.0 um (206,121 um2) | sign-off, placement and goals |
+| cells | about 300,000 as placed | 45,804 synthesized, 56,700 placed | 16,300 synthesized, 27,650 placed | sign-off, size; `make placed-cells` |
+| coverage, mutants | 90%; 85% of 30 and 70% of 20 | 100% lines and branches; 29 of 30 and 17 of 20 | 100% lines and branches; 29 of 30 and 16 of 20 | sign-off, coverage and mutants |
 | DRC, LVS, router markers | none beyond a stock block's | none | none | sign-off, drc, lvs, routing |
+| hand-off views against the layout | agree within 2.0 ps | 2,168 arcs, at most 1.55 ps apart | 1,294 arcs, at most 1.05 ps apart | `make handoff` |
 
-Six partitions and the top come to 291,144 synthesized cells and 428,331 placed ones with four
-walkers per partition. Hold buffers on the registered chain ports, the clock trees and repair add
-about 46% to a partition as placed. Five walkers would give more, so the sizing parameter stays at
-four.
+The six partitions and the top come to 291,124 synthesized cells and 367,850 placed ones (without
+taps, fill and macros), 23% over the plan's 300,000. This is a miss against the plan that we do
+not close: the synthesized logic alone is 291,000 cells, full scan makes the flops 43% of a
+partition, and the specification's -30 ps port minimum costs about two hold buffers a port.
+*Match engine specification*, section Placed size, gives the accounting by class, and
+`runs/placed_cells_*.txt` the tables. Five walkers would only add cells, and three cannot reach
+20 bytes per cycle, so the sizing parameter stays at four.
+
+The DRC deck ran on a sample of 10 um windows, 56 of 280 in the partition and 429 of 2,145 at
+the top, and left out the rules that stock cells break (counted apart by the sign-off command).
+ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins.
 
 ## Closed and open
 
-Both levels are **signed off**: the partition's whole run and the top's whole run each ended in
-SIGNOFF PASS, with their figures recorded in `runs/signoff.csv` (excerpts in
-`runs/signoff_match_partition.txt` and `runs/signoff_match_engine.txt`). The top's levels check
-rests on the partition's pass, on the same GDS and RTL. The RTL froze at commit 5328076; one
-change since, at commit bc314b5, arms the partition's loop assertions only after a held reset,
-for the gate-level runs from random power-up states that stopped on them.
+Both levels are **signed off** at release 1.0: `signoff run --release` ended in SIGNOFF PASS at
+the partition and at the top (excerpts in `runs/signoff_match_partition.txt` and
+`runs/signoff_match_engine.txt`), and every project check passed in the same `make release`
+(`runs/clock_tree.txt`, `runs/flat_timing.txt`, `runs/ir_total.txt`). `signoff/pending` is empty.
+The RTL froze at commit 5328076, with one change since (commit bc314b5) that arms the partition's
+loop assertions after a held reset. `runs/release_1_0.rst` records this round.
 
 Closed:
 
-- Specification, interface, integration notes, design review with both reviews' findings, and
-  the throughput note (`doc/`).
-- The reference model and its self-test, the testbench (11 runs), coverage and the mutant bars
-  at both levels, and gate-level runs from every start state.
-- Layout to GDS at both levels, each with an ECO round as a scripted stage on its routed
-  database; the top's round balances the clock on extracted wires.
-- Static drop at both levels and in all, clock insertion and skew across the hierarchy,
-  equivalence of both last netlists with their RTL.
-- The scan shift simulation through all 76 chains, the four-state reset simulation, the
-  floorplan, scan, Vt, drop-sum and withdrawn-shape checks, each seen to fail on a bad input.
+- Specification, interface, integration notes, design review, the throughput note and the
+  one-page state-to-macro note with the measured conflict rate (`doc/`), and the release notes.
+- The reference model, the testbench (12 runs), coverage and mutants at both levels, and
+  gate-level runs from every start state.
+- Layout to GDS at both levels from one commit, each with an ECO round on its routed database.
+  Each stage of the top's flow times and repairs function and shift against their own
+  constraints, and its report agrees with sign-off mode by mode.
+- Flat timing across the hierarchy in both modes at every corner, clock insertion and skew across
+  the hierarchy, static drop at both levels and in all, equivalence of both last netlists.
+- The scan shift simulation through all 76 chains, the four-state reset simulation, the floorplan,
+  scan, Vt, drop-sum and withdrawn-shape checks, and the hand-off check, each seen to fail on a
+  bad input.
+- The hand-off views of both levels, with the top's pin order (`doc/match_engine_pins.txt`) and a
+  check that the LEF, netlist and Liberty agree and that the views' port timing and insertion
+  agree with the final layout at every corner.
 
-Open, each in `signoff/pending` with its figure:
+Open, and misses that we do not close:
 
-- Flat timing: the group of all paths fails at the top's own ports (-36.8 ps setup into the
-  dispatcher's input buffer at SS, -13.5 ps hold in function and -33.2 ps in shift on outputs),
-  because the port budgets are set against the mean clock arrival of all registers, which a flat
-  session takes over the partitions' registers too. The top's own sign-off passes every port.
-- The layout's own report at the top reads -149.1 ps of setup on the scan ports, which it times
-  at the functional budgets with `scan_en` free; every functional end meets setup there.
+- Placed size: 367,850 cells against about 300,000 in the plan (see above).
+- The partition's flow still times the scan ports with `scan_en` free in one session. Per-mode
+  repair there cost 7 to 11 ps of setup at sign-off on the item inputs and was not kept
+  (`runs/match_partition_placed_size.rst`). The partition's flow report and its sign-off agree
+  (+0.3 ps and +3.7 ps of setup).
+- Nine mutants survive (four in the partition, five at the top). Five are taken as equivalent,
+  four of them by reasoning alone, and four change an outcome that the interface leaves free
+  (`runs/mutant_survivors.rst`).
+- The two engines' placement on one chip in the integration notes is a suggestion that no run has
+  laid out.
 
-Weaknesses found and not yet answered, which no check fails:
+Weaknesses that no check fails:
 
-- The mutants that survive at both levels (two of 30 and four of 20 in the partition, two of 30
-  and five of 20 at the top, mostly reset constants and credit logic) have no better test yet.
-- The partition's skew in place (58.4 ps) is within 2 ps of its limit.
-- The top's drop analysis reads a partition's current at its supply pin pieces, which assumes
-  the partition's own grid joins them; the partition's own run covers that grid.
-
-See `runs/drop_and_clock_balance.rst` for this round's causes and fixes.
+- Flat hold is thin at the fast corner (+1.2 ps in shift, +2.2 ps in function), as is the
+  partition's hold at sign-off (+4.0 ps), and the partition's VDD drop is 0.456% against 0.5%.
+- The top's drop analysis reads a partition's current at its supply pin pieces, which assumes the
+  partition's own grid joins them; the partition's own run covers that grid.
+- The release runs rest on the state macros' typical-only view, and the top's power row in the
+  record is the last whole run's (738.5 mW), against which the release's 739.7 mW was compared.
 
 ## Using the repository
 
 `make test` is the test command: it runs every CI step (`.ci/run` calls it) and ends with a
 count of passed and failed steps. `make signoff` rebuilds both levels from a clean checkout to
 GDS, with the repair round on the routed databases, runs the whole sign-off at the partition and
-then at the top, and runs the project's own checks. `make handoff` writes the hand-off views of
-each level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) to `build/handoff/`.
+then at the top with `--record`, runs the project's own checks and writes the hand-off.
+`make release` does the same with the release bars, comparing with the committed record.
+`make handoff` writes the hand-off views of each level (GDS, LEF, Liberty per corner, netlist,
+SPEF, SDC, and the top's pin order) to `build/handoff/` and checks them.
 
 The project needs the installed `signoff` command, which is its sign-off, and the four team
 tools named in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and the
@@ -100,10 +123,10 @@ in it is rebuilt from committed files.
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/`, `tests/` | the testbench, the memory model, the scan and four-state benches, and the generated test cases |
+| `tb/`, `tests/` | the testbench, the memory model, the scan and four-state benches, the request monitor, and the generated test cases |
 | `model/` | the reference model: keyword compiler, reference walker, traffic and case generators |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/`, `tools/` | the layout flow by stage and level, own checks, tool settings |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, integration notes, design review, throughput note |
-| `runs/` | the table of runs, run records and layout pictures |
+| `doc/` | specification, interface, integration notes, design review, throughput and state-to-macro notes, pin order, release notes |
+| `runs/` | the table of runs, run records, sign-off excerpts and layout pictures |
