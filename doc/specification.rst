@@ -18,7 +18,7 @@ Levels and parameters
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 10 20
+   :widths: 15 25 10 20 20
 
    * - level
      - module
@@ -51,6 +51,42 @@ The sizes are set in the package ``match_pkg``.
      - meaning
    * - ``WALKERS``
      - 4
+     - walkers per partition, the sizing parameter (4 or 5)
+   * - ``LANES``
+     - 4
+     - contexts per walker
+   * - ``CONTEXTS``
+     - 16
+     - ``WALKERS`` x ``LANES`` per partition (96 in the engine)
+   * - ``BANKS``
+     - 8
+     - state banks (``state_bank``) per partition, each a pair of macros
+   * - ``MACROS``
+     - 16
+     - state macros per partition, each arbitrated on its own
+   * - ``STATE_BITS``
+     - 11
+     - state ID width (2,048 states)
+   * - ``FILTER_ENTRIES``
+     - 8
+     - continuation filter entries per partition
+   * - ``SCAN_CHAINS``
+     - 12
+     - scan chains per partition
+   * - ``TOP_SCAN_CHAINS``
+     - 4
+     - the top's own chains (three in the core domain, one in the control domain)
+   * - ``ALL_SCAN_CHAINS``
+     - 76
+     - chains on the top's scan ports (6 x 12 + 4)
+   * - ``PARTITIONS``
+     - 6
+     - partitions in the engine
+
+We set ``WALKERS`` after the first synthesis to the count whose placed total comes nearest 300,000
+cells, but only to 4 or 5. Three walkers per partition give at most 18 bytes per cycle, below the 20
+that the sustained workload needs, so a count that points lower corrects the planned cell size
+instead. The partition takes ``WALKERS`` from the package and the top does not override it.
 
 Placed size
 -----------
@@ -102,42 +138,6 @@ function: full scan makes the flops 43% of a partition's synthesized cells, and 
 minimum on every chain hop costs about two hold buffers a port. Three walkers would reach 18 bytes
 per cycle, below the 20 that the workload needs, so ``WALKERS`` stays at 4 and the placed total
 stands 23% over the plan. The figures come from the release build (commit f0e3140).
-     - walkers per partition, the sizing parameter (4 or 5)
-   * - ``LANES``
-     - 4
-     - contexts per walker
-   * - ``CONTEXTS``
-     - 16
-     - ``WALKERS`` x ``LANES`` per partition (96 in the engine)
-   * - ``BANKS``
-     - 8
-     - state banks (``state_bank``) per partition, each a pair of macros
-   * - ``MACROS``
-     - 16
-     - state macros per partition, each arbitrated on its own
-   * - ``STATE_BITS``
-     - 11
-     - state ID width (2,048 states)
-   * - ``FILTER_ENTRIES``
-     - 8
-     - continuation filter entries per partition
-   * - ``SCAN_CHAINS``
-     - 12
-     - scan chains per partition
-   * - ``TOP_SCAN_CHAINS``
-     - 4
-     - the top's own chains (three in the core domain, one in the control domain)
-   * - ``ALL_SCAN_CHAINS``
-     - 76
-     - chains on the top's scan ports (6 x 12 + 4)
-   * - ``PARTITIONS``
-     - 6
-     - partitions in the engine
-
-We set ``WALKERS`` after the first synthesis to the count whose placed total comes nearest 300,000
-cells, but only to 4 or 5. Three walkers per partition give at most 18 bytes per cycle, below the 20
-that the sustained workload needs, so a count that points lower corrects the planned cell size
-instead. The partition takes ``WALKERS`` from the package and the top does not override it.
 
 Data flow
 =========

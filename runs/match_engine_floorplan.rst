@@ -1,5 +1,5 @@
 Top level: first floorplan, drop estimate and placement
-======================================================
+=======================================================
 
 The top stands as derived in its floorplan script. Six partitions (194.292 x 135.810 um, from
 their own routed views) sit in two rows of three, the upper row R0 and the lower row MX. The
