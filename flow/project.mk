@@ -28,7 +28,7 @@ $(eval $(call netlist_rule,$(TOP),$(TOP_DIR)))
   check-vt check-withdrawn-top check-flat-timing check-clock-tree check-ir-total signoff signoff-partition-levels \
   signoff-top-levels release signoff-run-partition signoff-run-top signoff-checks handoff handoff-partition handoff-top \
   handoff-notes handoff-pin-order handoff-pin-order-committed handoff-check handoff-check-partition handoff-check-top \
-  handoff-check-bad
+  handoff-check-bad check-docs
 
 # CI
 test:
@@ -57,6 +57,14 @@ check-reports-partition: $(PARTITION_DIR)/$(PARTITION_LAST_STAGE).odb
 check-reports-top: $(TOP_DIR)/$(TOP_LAST_STAGE).odb
 	scripts/check_flow_reports.py $(TOP) --stages $(call stages_through,$(LAYOUT_STAGES),$(TOP_LAST_STAGE)) \
 	  --lef $(TECH_LEF) $(PARTITION_LEF) --messages $(FLOW_MESSAGES) --modes func shift
+
+# DOCUMENTS
+# Every tracked document must parse without a docutils warning, except the bad input that is
+# written to fail.
+DOCS_BAD_INPUT := tests/cases/documents/broken_table.rst
+
+check-docs:
+	scripts/check_docs.py $$(git ls-files '*.rst' ':!$(DOCS_BAD_INPUT)')
 
 # THRESHOLD VOLTAGE SHARE
 check-vt: $(PARTITION_LAST_NETLIST) $(TOP_LAST_NETLIST)
@@ -104,7 +112,7 @@ check-ir-total:
 BAD_DIR := build/checks/bad
 CHECKS_BAD := checks-bad-withdrawn checks-bad-floorplan checks-bad-vt checks-bad-ir checks-bad-flat-timing \
   checks-bad-clock-tree checks-bad-flow-reports scan-shift-partition-bad scan-shift-top-bad fourstate-bad \
-  partition-equiv-bad
+  partition-equiv-bad checks-bad-docs
 FLAT_BAD_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_NETLIST=$(BAD_DIR)/flat_hierarchy/match_partition.v \
   TOP_NETLIST=$(BAD_DIR)/flat_hierarchy/match_engine.v PARTITION_SPEF=none TOP_SPEF=none \
   FLAT_SDC=$(BAD_DIR)/flat_hierarchy/func.sdc FLAT_MODE=func FLAT_CORNER=SS
@@ -118,6 +126,13 @@ checks-bad-withdrawn:
 	tests/cases/withdrawn_shape/make_bad_input.sh $(BAD_DIR)/withdrawn.v
 	! scripts/check_withdrawn.sh $(BAD_DIR)/withdrawn.v > $(BAD_DIR)/withdrawn.log 2>&1
 	grep -A1 'names withdrawn shapes' $(BAD_DIR)/withdrawn.log | grep fakeram_256x64
+
+checks-bad-docs:
+	@mkdir -p $(BAD_DIR)
+	! scripts/check_docs.py $(DOCS_BAD_INPUT) > $(BAD_DIR)/docs.log
+	grep -E '^  $(DOCS_BAD_INPUT):6: \(ERROR/3\) .*"list-table".*row 2 does not contain the same number of items' \
+	  $(BAD_DIR)/docs.log
+	test "$$(grep -c '^  ' $(BAD_DIR)/docs.log)" -eq 1
 
 checks-bad-floorplan: $(PARTITION_DIR)/3_place.odb
 	tests/cases/floorplan/make_bad_input.py $(PARTITION_DIR)/3_place.def $(BAD_DIR)/floorplan/3_place.def

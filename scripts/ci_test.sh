@@ -57,6 +57,7 @@ signoff_step() {
 # PROJECT AND MODEL
 step "lock" signoff lock
 step "model self-test" python3 model/selftest.py
+step "documents" make check-docs
 step "own checks fail on bad inputs" make checks-bad
 
 # FUNCTION
