@@ -359,3 +359,130 @@ proc order_scan_chains_by_leaf {chains scan_in scan_out} {
   puts "SCAN: $total flops on [dict size $leaves] leaves, $links_between links between leaves, longest chain $longest, $removed unloaded buffers removed"
   return $longest
 }
+
+# GROUPED LEAF ORDER
+# A chain's flops in leaf order for a level whose chains are stitched by the caller. Flops of
+# one clock leaf and one group stay together, and the groups come in the order of the list
+# given. From the point (x, y), in database units, the chain goes on to the nearest leaf left
+# in its group, and through each leaf from flop to nearest flop, so that its links stay short.
+# The caller gives as groups the flops that a later step clocks apart on a shared leaf.
+proc leaf_order {flops x y {groups {{}}} {group_of {}}} {
+  set clusters [dict create]
+  foreach inst $flops {
+    set group [expr {[dict exists $group_of [$inst getName]] ? [dict get $group_of [$inst getName]] : ""}]
+    set key [list $group [[[$inst findITerm CLK] getNet] getName]]
+    set box [$inst getBBox]
+    dict lappend clusters $key [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set order {}
+  foreach group $groups {
+    set left {}
+    dict for {key members} $clusters {
+      if {[lindex $key 0] eq $group} {
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+          incr sum_x [lindex $member 1]
+          incr sum_y [lindex $member 2]
+        }
+        lappend left [list $members [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+      }
+    }
+    while {[llength $left]} {
+      set nearest 0
+      set best ""
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        lassign [lindex $left $index] members cluster_x cluster_y
+        set distance [expr {abs($cluster_x - $x) + abs($cluster_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+      }
+      set members [lindex $left $nearest 0]
+      set left [lreplace $left $nearest $nearest]
+      while {[llength $members]} {
+        set next 0
+        set best ""
+        for {set index 0} {$index < [llength $members]} {incr index} {
+          lassign [lindex $members $index] inst flop_x flop_y
+          set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set next $index
+          }
+        }
+        lassign [lindex $members $next] inst x y
+        lappend order $inst
+        set members [lreplace $members $next $next]
+      }
+    }
+  }
+  if {[llength $order] != [llength $flops]} {
+    error "scan: [llength $order] of [llength $flops] flops ordered, groups $groups"
+  }
+  return $order
+}
+
+# Stitches the flops in the order given, from the net at the chain's head to the given input
+# pin at its tail. Each flop's scan input must be free.
+proc connect_chain {chain order head_net tail_iterm} {
+  set block [ord::get_db_block]
+  set previous $head_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  $tail_iterm disconnect
+  $tail_iterm connect $previous
+}
+
+# Counts the links of an order that join flops of different clock nets.
+proc links_between_leaves {order} {
+  set count 0
+  set previous ""
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && $net ne $previous} {
+      incr count
+    }
+    set previous $net
+  }
+  return $count
+}
+
+# The input pin that takes a chain's last flop on its way to the scan output, behind the
+# port's buffers and the gate with the scan enable. Repairs may have rebuilt that gate and put
+# buffers on either side of it, so the way is traced back from the port.
+proc chain_tail_iterm {port} {
+  set queue [list [port_net $port]]
+  for {set step 0} {$step < 64 && [llength $queue]} {incr step} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match SDF* [[[$other getInst] getMaster] getName]]} {
+          return $iterm
+        }
+      }
+      lappend queue [$iterm getNet]
+    }
+  }
+  error "scan: no chain flop behind $port"
+}

@@ -237,6 +237,113 @@ puts [format "CTS: %d delay cells on the divider state's data branch, hold %.1f 
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN ORDER
+# The chains were stitched by angle round their ports before the tree, so neighbours on a chain
+# often hang on different leaves and each such link sees their skew at hold. Each chain keeps
+# its clock domain and its ports, and is stitched again leaf by leaf. The core chains share the
+# core leaves in order of angle, and each sweeps its share twice: first the registers that the
+# ECO round clocks at the block's mean, then those that it clocks 30 ps ahead of it, so that no
+# link launches from an early register into a late one. The flop nearest the divider and the
+# divider still end the last core chain, and the control domain takes the last chain.
+set chains [llength [get_ports scan_in*]]
+set partition_chains 0
+foreach mterm [[[ord::get_db] findMaster match_partition] getMTerms] {
+  if {[string match scan_in* [$mterm getName]]} {
+    incr partition_chains
+  }
+}
+set first_chain [expr {6 * $partition_chains}]
+set core_chains [expr {$chains - $first_chain - 1}]
+set heads [dict create]
+set tails [dict create]
+for {set chain $first_chain} {$chain < $chains} {incr chain} {
+  dict set heads $chain [chain_head_net "scan_in\[$chain\]"]
+  dict set tails $chain [chain_tail_iterm "scan_out\[$chain\]"]
+}
+set divider_inst [$block findInst [get_full_name [get_cells -of_objects $divider_clock]]]
+unset_dont_touch [get_cells -of_objects $divider_clock]
+set core_scan {}
+set control_scan {}
+foreach inst [masters_of SDF*] {
+  [$inst findITerm SI] disconnect
+  if {$inst eq $divider_inst} {
+    continue
+  }
+  if {[$inst getName] in $control_flops} {
+    lappend control_scan $inst
+  } else {
+    lappend core_scan $inst
+  }
+}
+set lead_groups [dict create]
+foreach name [lead_registers] {
+  dict set lead_groups $name lead
+}
+
+set divider_box [$divider_inst getBBox]
+set nearest ""
+set best 1e30
+foreach inst $core_scan {
+  set flop_box [$inst getBBox]
+  set distance [expr {abs([$flop_box xMin] - [$divider_box xMin]) + abs([$flop_box yMin] - [$divider_box yMin])}]
+  if {$distance < $best} {
+    set best $distance
+    set nearest $inst
+  }
+}
+set core_scan [lsearch -all -inline -not -exact $core_scan $nearest]
+
+# Each core chain takes a sector of the die round the clock pin, whole leaves at a time.
+set pin_x [expr {$centre * $dbu}]
+set leaves [dict create]
+foreach inst $core_scan {
+  dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set sectors {}
+dict for {leaf members} $leaves {
+  set sum 0.0
+  foreach inst $members {
+    set flop_box [$inst getBBox]
+    set sum [expr {$sum + atan2(([$flop_box yMin] + [$flop_box yMax]) / 2.0, ([$flop_box xMin] + [$flop_box xMax]) / 2.0 - $pin_x)}]
+  }
+  lappend sectors [list [expr {$sum / [llength $members]}] $members]
+}
+set parts {}
+set part {}
+foreach entry [lsort -real -index 0 $sectors] {
+  if {[llength $parts] < $core_chains - 1 && [llength $part] >= [llength $core_scan] / $core_chains} {
+    lappend parts $part
+    set part {}
+  }
+  lappend part {*}[lindex $entry 1]
+}
+lappend parts $part
+set links 0
+for {set index 0} {$index < $core_chains} {incr index} {
+  set chain [expr {$first_chain + $index}]
+  set order [leaf_order [lindex $parts $index] $pin_x 0 {{} lead} $lead_groups]
+  if {$index == $core_chains - 1} {
+    lappend order $nearest $divider_inst
+  }
+  connect_chain $chain $order [dict get $heads $chain] [dict get $tails $chain]
+  incr links [links_between_leaves $order]
+  puts "SCAN: chain $chain has [llength $order] flops, [links_between_leaves $order] links between leaves"
+}
+set chain [expr {$chains - 1}]
+set order [leaf_order $control_scan $pin_x 0]
+connect_chain $chain $order [dict get $heads $chain] [dict get $tails $chain]
+incr links [links_between_leaves $order]
+puts "SCAN: chain $chain has [llength $order] flops, [links_between_leaves $order] links between leaves"
+set removed [remove_unloaded_buffers]
+foreach net [$block getNets] {
+  if {[string match scan_chain_* [$net getName]] && [llength [$net getITerms]] == 1} {
+    [lindex [$net getITerms] 0] disconnect
+    odb::dbNet_destroy $net
+  }
+}
+set_dont_touch [get_cells -of_objects $divider_clock]
+puts "SCAN: top chains stitched leaf by leaf, $links links between leaves, $removed unloaded buffers removed"
+
 # Repair leaves the hand-built trunk, its taps and the roots as they are.
 foreach cell [get_cells "clock_root* clock_trunk* clock_tap_* top_clock_root* clock_delay_*"] {
   set_dont_touch $cell
