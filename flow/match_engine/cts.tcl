@@ -355,7 +355,9 @@ set ::clock_tree_built 1
 read_stage_constraints
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold
+with_delay_cells {
+  repair_timing -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

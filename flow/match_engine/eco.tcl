@@ -285,7 +285,7 @@ foreach cell [get_cells "clock_root* clock_trunk* clock_tap_* top_clock_root* cl
 set stale_nets {}
 set stale {}
 foreach cell [get_cells -quiet hold*] {
-  if {![string match BUF* [get_property $cell ref_name]]} {
+  if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
     continue
   }
   lappend stale [get_full_name $cell]
@@ -318,7 +318,9 @@ puts "ECO: [llength $stale] hold buffers taken out, $kept nets to route afresh"
 # wires about 5% slower than this one: two table request ends, 450 um of wire from the bridge
 # to the far partitions, came 23 ps short of this stage's figure with 10 ps of margin, so setup
 # aims 30 ps beyond the clock.
-repair_timing -setup_margin 30 -hold_margin 5
+with_delay_cells {
+  repair_timing -setup_margin 30 -hold_margin 5
+}
 # Cells that the repair resized may move too, since a wider cell can overlap its neighbours.
 dict for {id entry} $placed {
   lassign $entry inst master
@@ -361,7 +363,9 @@ detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 # hold against the block's mean arrival, and read the scan enable's path to one register 8 ps
 # worse than this stage (-0.5 ps at the fast corner in shift, with a margin of 5).
 source tools/routed_repair.tcl
-repair_on_routes $platform/rcx_patterns.rules 10 10 $report_dir/6_eco.drc.rpt
+with_delay_cells {
+  repair_on_routes $platform/rcx_patterns.rules 10 10 $report_dir/6_eco.drc.rpt
+}
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

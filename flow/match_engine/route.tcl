@@ -11,7 +11,9 @@ report_timing_summary 5_global_route slow
 # Hold is repaired with 10 ps in hand, because extraction after the route moves short paths
 # by about as much against the global route's estimate; with 5 ps a miss of 11 ps was left.
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+with_delay_cells {
+  repair_timing -hold -hold_margin 10
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -26,7 +28,9 @@ detailed_route -output_drc $report_dir/5_route.drc.rpt -verbose 1
 # need. The sign-off timer read one table response 5.6 ps later than this repair did, so setup
 # aims 10 ps beyond the clock.
 source tools/routed_repair.tcl
-repair_on_routes $platform/rcx_patterns.rules 10 5 $report_dir/5_route.drc.rpt
+with_delay_cells {
+  repair_on_routes $platform/rcx_patterns.rules 10 5 $report_dir/5_route.drc.rpt
+}
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

@@ -145,6 +145,33 @@ set lead 30.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_R
   DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*}
 set tap_master TAPCELL_ASAP7_75t_L
+
+# Hold repair may use the largest delay cell, which the pattern above bars. HB4xp67 adds about
+# 34 ps at the fast corner against 13 ps for a BUFx2, so a port's -30 ps minimum takes one cell
+# where it took three. With HB1xp67 to HB3xp67 freed as well, the repair chose HB1xp67 for its
+# area in 2,557 of 4,314 places, and it pads no more than a BUFx2. The port buffers are held
+# as they are meanwhile, because at the partition the repair sized them down to HB1xp67, whose
+# port wire then read up to 30 ps slower at sign-off than in the flow.
+set hold_cells {HB4xp67_ASAP7_75t_L}
+
+proc with_delay_cells {body} {
+  global hold_cells dont_use_cells
+  set port_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $port_buffers]
+  unset_dont_use $hold_cells
+  set failed [catch {uplevel 1 $body} message options]
+  set_dont_use $dont_use_cells
+  unset_dont_touch [get_cells $port_buffers]
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
 # Fill of each flavour, so that every row keeps its implant next to cells of any flavour
 set fill_masters {}
 foreach flavour {L SL R} {
