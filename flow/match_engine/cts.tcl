@@ -345,8 +345,11 @@ set_dont_touch [get_cells -of_objects $divider_clock]
 puts "SCAN: top chains stitched leaf by leaf, $links links between leaves, $removed unloaded buffers removed"
 
 # Repair leaves the hand-built trunk, its taps and the roots as they are.
+# Their nets are marked as clock nets too, because the routed repair took the trunk's net for
+# a signal net and put two slew buffers on it, which held the outer taps 35 ps late.
 foreach cell [get_cells "clock_root* clock_trunk* clock_tap_* top_clock_root* clock_delay_*"] {
   set_dont_touch $cell
+  [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]] setSigType CLOCK
 }
 
 # TIMING REPAIR

@@ -275,6 +275,7 @@ foreach tap [get_cells clock_tap_*] {
 puts "ECO: $delay_count delay cells on the clock"
 foreach cell [get_cells "clock_root* clock_trunk* clock_tap_* top_clock_root* clock_delay_* eco_clock_*"] {
   set_dont_touch $cell
+  [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]] setSigType CLOCK
 }
 
 # STALE HOLD BUFFERS
