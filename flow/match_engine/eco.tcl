@@ -318,9 +318,12 @@ puts "ECO: [llength $stale] hold buffers taken out, $kept nets to route afresh"
 # Setup and hold are repaired in one call, in both modes. The sign-off extraction reads long
 # wires about 5% slower than this one: two table request ends, 450 um of wire from the bridge
 # to the far partitions, came 23 ps short of this stage's figure with 10 ps of margin, so setup
-# aims 30 ps beyond the clock.
+# aims 30 ps beyond the clock. Hold aims at the last repair's 10 ps (5 ps before). The nets of
+# the removed buffers are timed on estimates here, and with 5 ps extraction left ends at
+# -14.7 ps, so the last repair padded every end between 5 and 10 ps again. With 10 ps here no
+# end was under 10 ps once routed and extracted.
 with_delay_cells {
-  repair_timing -setup_margin 30 -hold_margin 5
+  repair_timing -setup_margin 30 -hold_margin 10
 }
 # Cells that the repair resized may move too, since a wider cell can overlap its neighbours.
 dict for {id entry} $placed {

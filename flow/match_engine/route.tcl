@@ -8,11 +8,15 @@ estimate_parasitics -global_routing
 report_timing_summary 5_global_route slow
 
 # REPAIR ON GLOBAL ROUTES
-# Hold is repaired with 10 ps in hand, because extraction after the route moves short paths
-# by about as much against the global route's estimate; with 5 ps a miss of 11 ps was left.
+# Hold is repaired with 3 ps in hand (10 ps before). Timed on global routes and again on
+# their extraction, 97% of the scan links and 96% of the functional ends under 40 ps of hold
+# moved by less than 2 ps, the rest by up to 35 ps, and the port ends in shift mode by 30 ps,
+# because their budgets count from the estimated tree. No margin here catches those few
+# without padding every end, so the routed repair below mends what extraction moves. The ECO
+# round takes these buffers out again.
 repair_timing -setup
 with_delay_cells {
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 3
 }
 detailed_placement
 check_placement -verbose
