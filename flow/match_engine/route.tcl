@@ -8,10 +8,16 @@ estimate_parasitics -global_routing
 report_timing_summary 5_global_route slow
 
 # REPAIR ON GLOBAL ROUTES
-# Hold is repaired with 10 ps in hand, because extraction after the route moves short paths
-# by about as much against the global route's estimate; with 5 ps a miss of 11 ps was left.
+# Hold is repaired with 3 ps in hand (10 ps before). Timed on global routes and again on
+# their extraction, 97% of the scan links and 96% of the functional ends under 40 ps of hold
+# moved by less than 2 ps, the rest by up to 35 ps, and the port ends in shift mode by 30 ps,
+# because their budgets count from the estimated tree. No margin here catches those few
+# without padding every end, so the routed repair below mends what extraction moves. The ECO
+# round takes these buffers out again.
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+with_delay_cells {
+  repair_timing -hold -hold_margin 3
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -26,7 +32,9 @@ detailed_route -output_drc $report_dir/5_route.drc.rpt -verbose 1
 # need. The sign-off timer read one table response 5.6 ps later than this repair did, so setup
 # aims 10 ps beyond the clock.
 source tools/routed_repair.tcl
-repair_on_routes $platform/rcx_patterns.rules 10 5 $report_dir/5_route.drc.rpt
+with_delay_cells {
+  repair_on_routes $platform/rcx_patterns.rules 10 5 $report_dir/5_route.drc.rpt
+}
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
