@@ -31,42 +31,46 @@ set core [at_mean_arrival core_clk]
 # Every port is registered next to its pin, so about 400 ps of the cycle lies outside and a chain hop closes at the top.
 # Inputs get 20 ps less than outputs, because their hold buffers cost setup at the slow corner. A hop then still
 # closes with 140 ps of skew between the launching and the capturing register.
-# The -30 ps minimum on each side of a hop covers 60 ps of skew between two partitions' registers, which the
-# top's tree is built to. A wider minimum cost three times its width in hold buffers at the slow corner and
-# broke setup on the input paths. Flat timing across the hierarchy judges every hop.
+# Hold minimums come from the tree that the top builds, as the specification derives them in section
+# I/O budgets. An output holds its data at least the hold uncertainty past the latest mean arrival, which
+# reaches an abutting partition's input at least 20 ps past its earliest mean arrival: the partition's own
+# clock variation (24 ps at the fast corner) covers the top's 6 ps between column clock pins and the 5% on
+# their unshared paths. An input therefore counts on 20 ps. The top pads its own paths into a partition against
+# the partition's timing view, and flat timing across the hierarchy judges every hop.
 set outside_max 420
 set outside_input_max 400
-set outside_min -30
+set outside_input_min 20
+set outside_output_min 0
 
 # BEAT CHAIN
 set_input_delay {*}$core -max $outside_input_max [get_ports beat_in_*]
-set_input_delay {*}$core -min $outside_min [get_ports beat_in_*]
+set_input_delay {*}$core -min $outside_input_min [get_ports beat_in_*]
 set_output_delay {*}$core -max $outside_max [get_ports beat_out_*]
-set_output_delay {*}$core -min $outside_min [get_ports beat_out_*]
+set_output_delay {*}$core -min $outside_output_min [get_ports beat_out_*]
 
 # CREDIT CHAIN
 set_input_delay {*}$core -max $outside_input_max [get_ports credit_in_*]
-set_input_delay {*}$core -min $outside_min [get_ports credit_in_*]
+set_input_delay {*}$core -min $outside_input_min [get_ports credit_in_*]
 set_output_delay {*}$core -max $outside_max [get_ports credit_out_*]
-set_output_delay {*}$core -min $outside_min [get_ports credit_out_*]
+set_output_delay {*}$core -min $outside_output_min [get_ports credit_out_*]
 
 # ITEM CHAIN
 set item_inputs [get_ports -filter "direction == input" {item_in_* item_out_*}]
 set_input_delay {*}$core -max $outside_input_max $item_inputs
-set_input_delay {*}$core -min $outside_min $item_inputs
+set_input_delay {*}$core -min $outside_input_min $item_inputs
 set item_outputs [get_ports -filter "direction == output" {item_in_* item_out_*}]
 set_output_delay {*}$core -max $outside_max $item_outputs
-set_output_delay {*}$core -min $outside_min $item_outputs
+set_output_delay {*}$core -min $outside_output_min $item_outputs
 
 # TABLE PORT
 set_input_delay {*}$core -max $outside_input_max [get_ports table_request_*]
-set_input_delay {*}$core -min $outside_min [get_ports table_request_*]
+set_input_delay {*}$core -min $outside_input_min [get_ports table_request_*]
 set_output_delay {*}$core -max $outside_max [get_ports table_response_*]
-set_output_delay {*}$core -min $outside_min [get_ports table_response_*]
+set_output_delay {*}$core -min $outside_output_min [get_ports table_response_*]
 
 # RESET, COLUMN AND SCAN
 set static_inputs [get_ports {rst_n column_index* scan_in*}]
 set_input_delay {*}$core -max $outside_input_max $static_inputs
-set_input_delay {*}$core -min $outside_min $static_inputs
+set_input_delay {*}$core -min $outside_input_min $static_inputs
 set_output_delay {*}$core -max $outside_max [get_ports scan_out*]
-set_output_delay {*}$core -min $outside_min [get_ports scan_out*]
+set_output_delay {*}$core -min $outside_output_min [get_ports scan_out*]

@@ -27,20 +27,21 @@ if {![info exists ::env(TIMING_VIEW)]} {
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
-# The hold minimum is the functional one, because shift runs on the same tree.
-set outside_min -30
+# The hold minimums are the functional ones, because shift runs on the same tree.
+set outside_input_min 20
+set outside_output_min 0
 
 # SCAN PORTS
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$scan -max 2000 $scan_inputs
-set_input_delay {*}$scan -min $outside_min $scan_inputs
+set_input_delay {*}$scan -min $outside_input_min $scan_inputs
 set_output_delay {*}$scan -max 2000 [get_ports scan_out*]
-set_output_delay {*}$scan -min $outside_min [get_ports scan_out*]
+set_output_delay {*}$scan -min $outside_output_min [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
 set functional_inputs [get_ports -filter "direction == input" {rst_n column_index* beat_in_* credit_in_* item_* table_request_*}]
 set_input_delay {*}$scan -max 2000 $functional_inputs
-set_input_delay {*}$scan -min $outside_min $functional_inputs
+set_input_delay {*}$scan -min $outside_input_min $functional_inputs
 set functional_outputs [get_ports -filter "direction == output" {beat_out_* credit_out_* item_* table_response_*}]
 set_output_delay {*}$scan -max 2000 $functional_outputs
-set_output_delay {*}$scan -min $outside_min $functional_outputs
+set_output_delay {*}$scan -min $outside_output_min $functional_outputs

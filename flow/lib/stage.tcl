@@ -14,7 +14,7 @@ proc read_stage_constraints {} {
     }
     # Shift mode holds scan_en to the constraints' minimum outside delay on the same tree, so
     # layout gives it that minimum too and pads its tree with the other hold repairs.
-    set_input_delay {*}[at_mean_arrival core_clk] -min $::outside_min [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min $::outside_input_min [get_ports scan_en]
   }
   source $platform/setRC.tcl
   # The tree runs on M5, whose resistance is well under the platform's mean for clock wires.

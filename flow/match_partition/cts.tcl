@@ -15,8 +15,10 @@ foreach macro [masters_of fakeram7_128x64] {
 }
 
 # TREE
+# A leaf buffer takes up to 48 sinks within 50 um. With 24 within 30 um the tree had 1,509 cells
+# against about 970, and the register arrivals spread over 33 ps at the slow corner against 42.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 30
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 48 -sink_clustering_max_diameter 50
 
 # UPPER LEVELS OF THE TREE
 # The buffers above the leaves switch every cycle at high drive, and the tree builder puts
@@ -87,7 +89,9 @@ proc driver_of {net} {
   return ""
 }
 
-set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Three strengths of buffer for each feed, the weakest first
+set macro_buffer_masters [lmap name {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {[ord::get_db] findMaster $name}]
+set macro_buffer_master [lindex $macro_buffer_masters 0]
 set foot ""
 foreach macro [masters_of fakeram7_128x64] {
   set bottom [[$macro getBBox] yMin]
@@ -99,16 +103,15 @@ set index 0
 foreach pin $macro_clock_pins {
   set macro [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest ""
-  set nearest_distance 0
+  # The nearest leaves by distance; the nearest alone can sit on a late branch, which left four
+  # macros 60 ps behind the word registers with every feed above it later still.
+  set by_distance {}
   foreach leaf $leaf_buffers {
     set box [$leaf getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
+    lappend by_distance [list $leaf $distance]
   }
+  set nearest_leaves [lmap entry [lrange [lsort -integer -index 1 $by_distance] 0 5] {lindex $entry 0}]
 
   set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$index"]
   set macro_net [odb::dbNet_create $block "macro_clock_net_$index"]
@@ -121,34 +124,43 @@ foreach pin $macro_clock_pins {
 
   set best ""
   set best_error 0
-  set level_inst $nearest
-  for {set level 0} {$level < 4} {incr level} {
-    set feed [input_net $level_inst]
-    if {$feed eq ""} {
-      break
-    }
-    [$buffer findITerm A] connect $feed
-    estimate_parasitics -placement
-    set arrival [get_property $macro_pin arrival_max_rise]
-    set error [expr {abs($arrival - $word_arrival)}]
-    # A feed above the leaf is taken only where the macro still arrives no earlier than the
-    # earliest word register. An earlier macro sets the partition's skew: one fed two levels up
-    # arrived 17 ps before every register in the routed layout.
-    set early [expr {$level > 0 && $arrival < $word_earliest}]
-    if {!$early && ($best eq "" || $error < $best_error)} {
-      set best $feed
-      set best_error $error
-      set best_arrival $arrival
-    }
-    [$buffer findITerm A] disconnect
-    set level_inst [driver_of $feed]
-    if {$level_inst eq ""} {
-      break
+  set tried {}
+  foreach nearest $nearest_leaves {
+    set level_inst $nearest
+    for {set level 0} {$level < 4} {incr level} {
+      set feed [input_net $level_inst]
+      if {$feed eq "" || [$feed getName] in $tried} {
+        break
+      }
+      lappend tried [$feed getName]
+      [$buffer findITerm A] connect $feed
+      foreach master $macro_buffer_masters {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set arrival [get_property $macro_pin arrival_max_rise]
+        set error [expr {abs($arrival - $word_arrival)}]
+        # A feed above the leaf is taken only where the macro still arrives no earlier than the
+        # earliest word register. An earlier macro sets the partition's skew: one fed two levels up
+        # arrived 17 ps before every register in the routed layout.
+        set early [expr {$level > 0 && $arrival < $word_earliest}]
+        if {!$early && ($best eq "" || $error < $best_error)} {
+          set best $feed
+          set best_master $master
+          set best_error $error
+          set best_arrival $arrival
+        }
+      }
+      [$buffer findITerm A] disconnect
+      set level_inst [driver_of $feed]
+      if {$level_inst eq ""} {
+        break
+      }
     }
   }
   [$buffer findITerm A] connect $best
-  puts [format "CTS: %s clocked by %s from %s, arrival %.1f ps against %.1f ps at the word registers" \
-    [$macro getName] [$buffer getName] [$best getName] $best_arrival $word_arrival]
+  $buffer swapMaster $best_master
+  puts [format "CTS: %s clocked by %s (%s) from %s, arrival %.1f ps against %.1f ps at the word registers" \
+    [$macro getName] [$buffer getName] [$best_master getName] [$best getName] $best_arrival $word_arrival]
   incr index
 }
 
