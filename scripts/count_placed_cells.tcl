@@ -11,7 +11,7 @@ set added_patterns {
   {^scan_out_buffer_[0-9]+$}            port
   {^(wire|load_slew|max_length|max_cap|fanout)[0-9]+$} repeater
   {^(clkbuf|clkinv|clkload|clk_gate_clone)_}         clock
-  {^(macro_clock_buffer|clock_tap|clock_trunk|clock_root|top_clock_root|clock_delay)_?} clock
+  {^(macro_clock_buffer|clock_tap|clock_feed|clock_trunk|clock_root|top_clock_root|clock_delay)_?} clock
   {^divider_state_delay_}               hold
   {^(TAP|PHY_EDGE)_}                    tap
   {^FILLER_}                            fill

@@ -13,8 +13,12 @@ create_ndr -name clock_double -width *2 -spacing *2
 
 # PARTITION TRUNK
 # Partition p faces partition p + 3 across the middle channel, so each column's pair of clock
-# pins shares one tap there. The trunk buffer at the channel's centre drives the three taps,
-# and the root beside the clock pin drives the trunk up M7 over the middle bottom partition.
+# pins shares one tap there. The trunk buffer at the channel's centre drives one feed buffer for
+# each column, and each feed drives its column's tap. The outer feeds stand halfway to their
+# taps and the middle one as far east of the centre, so that every tap is reached through the
+# same two cells over the same length of wire. With the middle tap beside the trunk and delay
+# cells in front of it instead, the pins met at the slow corner, but the middle pair came 28 ps
+# early at the fast one, where the long wires of the outer taps weigh more than cells.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "match_partition"} {
     regexp {u_partition_([0-5])$} [$inst getName] -> index
@@ -22,15 +26,25 @@ foreach inst [$block getInsts] {
   }
 }
 set channel_y [expr {([$box(3) yMax] + [$box(0) yMin]) / 2.0 / $dbu}]
-set taps {}
+set feeds {}
+for {set column 0} {$column < 3} {incr column} {
+  set pin_x($column) [expr {[lindex [[[ord::get_db_block] findITerm u_partition_$column/clk] getAvgXY] 1] / double($dbu)}]
+}
+set feed_reach [expr {max(abs($pin_x(0) - $centre), abs($pin_x(2) - $centre)) / 2.0}]
 for {set column 0} {$column < 3} {incr column} {
   set pins [get_pins "u_partition_$column/clk u_partition_[expr {$column + 3}]/clk"]
-  set pin_x [expr {[lindex [[[ord::get_db_block] findITerm u_partition_$column/clk] getAvgXY] 1] / double($dbu)}]
-  set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $pin_x $channel_y] \
+  set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $pin_x($column) $channel_y] \
     -buffer_name clock_tap_$column -net_name partition_clock_$column]
-  lappend taps [get_full_name $tap]/A
+  if {$column == 1} {
+    set feed_x [expr {$centre + $feed_reach}]
+  } else {
+    set feed_x [expr {($centre + $pin_x($column)) / 2.0}]
+  }
+  set feed [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [get_full_name $tap]/A] \
+    -location [list $feed_x $channel_y] -buffer_name clock_feed_$column -net_name partition_feed_$column]
+  lappend feeds [get_full_name $feed]/A
 }
-set trunk [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins $taps] \
+set trunk [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins $feeds] \
   -location [list $centre $channel_y] -buffer_name clock_trunk -net_name partition_clock]
 set root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins [get_full_name $trunk]/A] \
   -location [list $centre $south_y] -buffer_name clock_root -net_name clock_trunk_wire]
@@ -77,12 +91,13 @@ puts "CTS: top tree on $top_net and $control_nets"
 
 detailed_placement
 set trunk_net [driven_net $root]
-set channel_nets [list [driven_net $trunk] {*}[lmap tap [get_cells clock_tap_*] {driven_net $tap}]]
+set feed_nets [lmap feed [get_cells clock_feed_*] {driven_net $feed}]
+set channel_nets [list [driven_net $trunk] {*}$feed_nets {*}[lmap tap [get_cells clock_tap_*] {driven_net $tap}]]
 set_net_routing -layers M7 [get_nets $trunk_net]
 set_net_routing -layers M4-M6 [get_nets $channel_nets]
-# The long trunk and channel wires take double width and spacing; the short drops from each
-# tap to its two pins keep the plain rule, since the pins of a pair stand in a narrow gap.
-foreach net [list $trunk_net [driven_net $trunk]] {
+# The long trunk, channel and feed wires take double width and spacing; the short drops from
+# each tap to its two pins keep the plain rule, since the pins of a pair stand in a narrow gap.
+foreach net [list $trunk_net [driven_net $trunk] {*}$feed_nets] {
   assign_ndr -ndr clock_double -net $net
 }
 clock_tree_synthesis -clk_nets [concat $top_net $control_nets] -root_buf BUFx16f_ASAP7_75t_L \
@@ -130,8 +145,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true" *] 
     lappend top_sinks $pin
   }
 }
-# The middle column's tap sits beside the trunk buffer, the outer ones a column away, so the
-# middle tap gets delay cells until the three pairs of pins meet within 10 ps.
+# The three pairs of pins are reached alike, so a tap takes a delay cell only where its pair is
+# still 10 ps or more before the latest.
 for {set round 0} {$round < 4} {incr round} {
   set arrivals {}
   foreach tap [get_cells clock_tap_*] {
@@ -238,7 +253,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair leaves the hand-built trunk, its taps and the roots as they are.
-foreach cell [get_cells "clock_root* clock_trunk* clock_tap_* top_clock_root* clock_delay_*"] {
+foreach cell [get_cells "clock_root* clock_trunk* clock_feed_* clock_tap_* top_clock_root* clock_delay_*"] {
   set_dont_touch $cell
 }
 

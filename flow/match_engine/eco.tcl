@@ -64,7 +64,7 @@ proc delay_in_front {master pin_names name} {
   incr delay_count
 }
 
-set hand_built [get_cells "clock_root* clock_trunk* clock_tap_* top_clock_root* clock_delay_*"]
+set hand_built [get_cells "clock_root* clock_trunk* clock_feed_* clock_tap_* top_clock_root* clock_delay_*"]
 foreach cell $hand_built {
   unset_dont_touch $cell
 }
@@ -273,7 +273,7 @@ foreach tap [get_cells clock_tap_*] {
 }
 
 puts "ECO: $delay_count delay cells on the clock"
-foreach cell [get_cells "clock_root* clock_trunk* clock_tap_* top_clock_root* clock_delay_* eco_clock_*"] {
+foreach cell [get_cells "clock_root* clock_trunk* clock_feed_* clock_tap_* top_clock_root* clock_delay_* eco_clock_*"] {
   set_dont_touch $cell
 }
 
