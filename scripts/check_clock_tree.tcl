@@ -147,5 +147,27 @@ foreach partition $partitions {
         "(earliest [lindex [array get where $key,[lindex $own 0]] 1])"
 }
 
+# PARTITION CLOCK PINS
+# The partitions' hold minimums count on their six clock pins meeting within 9 ps at the fast
+# corner (specification, section I/O budgets). Flat timing judges the hops at every corner.
+set pin_spread_limit(FF) 9
+if {[info exists pin_spread_limit($flat_corner)]} {
+    set pin_arrivals {}
+    foreach partition $partitions {
+        set time [arrival [get_pins $partition/clk]]
+        if {$time eq ""} {
+            puts "FAIL $partition: no clock at its pin"
+            incr failures
+            continue
+        }
+        lappend pin_arrivals $time
+    }
+    if {[llength $pin_arrivals]} {
+        set pin_arrivals [lsort -real $pin_arrivals]
+        judge "partition clock pins" [expr {[lindex $pin_arrivals end] - [lindex $pin_arrivals 0]}] \
+            $pin_spread_limit($flat_corner) "([format %.1f [lindex $pin_arrivals 0]] to [format %.1f [lindex $pin_arrivals end]])"
+    }
+}
+
 puts "CLOCK TREE: $flat_corner, $failures failed"
 exit [expr {$failures > 0}]
