@@ -28,17 +28,17 @@ foreach inst [$block getInsts] {
 set channel_y [expr {([$box(3) yMax] + [$box(0) yMin]) / 2.0 / $dbu}]
 set feeds {}
 for {set column 0} {$column < 3} {incr column} {
-  set pin_x($column) [expr {[lindex [[[ord::get_db_block] findITerm u_partition_$column/clk] getAvgXY] 1] / double($dbu)}]
+  set column_x($column) [expr {[lindex [[[ord::get_db_block] findITerm u_partition_$column/clk] getAvgXY] 1] / double($dbu)}]
 }
-set feed_reach [expr {max(abs($pin_x(0) - $centre), abs($pin_x(2) - $centre)) / 2.0}]
+set feed_reach [expr {max(abs($column_x(0) - $centre), abs($column_x(2) - $centre)) / 2.0}]
 for {set column 0} {$column < 3} {incr column} {
   set pins [get_pins "u_partition_$column/clk u_partition_[expr {$column + 3}]/clk"]
-  set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $pin_x($column) $channel_y] \
+  set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $column_x($column) $channel_y] \
     -buffer_name clock_tap_$column -net_name partition_clock_$column]
   if {$column == 1} {
     set feed_x [expr {$centre + $feed_reach}]
   } else {
-    set feed_x [expr {($centre + $pin_x($column)) / 2.0}]
+    set feed_x [expr {($centre + $column_x($column)) / 2.0}]
   }
   set feed [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [get_full_name $tap]/A] \
     -location [list $feed_x $channel_y] -buffer_name clock_feed_$column -net_name partition_feed_$column]
