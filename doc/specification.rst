@@ -752,7 +752,11 @@ Clock plan
 The insertion caps balance the block with its neighbours on the chip's clock root. The divided
 clock gets 115 ps more for the divider register, its buffer and the mux. The top's tree takes the
 clock from the pin up an M7 trunk to the middle channel, where each column's pair of partition
-clock pins shares one tap, and the taps are balanced within 10 ps. The divider takes the clock
+clock pins shares one tap. The trunk buffer at the channel's centre drives one feed buffer for
+each column, and each feed drives its tap. The outer feeds stand halfway to their taps and the
+middle one as far east of the centre, so every tap is reached through the same two cells over the
+same length of wire and the pins meet at every corner. A delay cell in front of a tap trims what is
+left after extraction. The divider takes the clock
 straight from the pin. The skew between the macro
 clock pins and the walker word registers is the one that the read cycle counts, so it gets its own
 target. The partition's tree must clock sixteen macros within its cap, and the top's tree is an
@@ -806,22 +810,36 @@ and reset paths close the same way, and the top registers each partition's table
 more before the bridge, because the far partitions lie more than a cycle of wire from the south
 strip.
 
-For hold every partition port has a minimum outside delay of -30 ps, so each side of a hop carries
-at least 30 ps of its own path at the fast corner, from the output register to the pin and from
-the pin to the input register. Together these cover 60 ps of skew between the registers of two
-partitions, which the top's tree is built to. A wider minimum (-60 ps) cost about three times its
-width in hold buffers at the slow corner and broke setup on the input paths (run record
-*Partition: first layouts at full size*). The block's skew limit of 120 ps still stands as the
-requirement, and flat timing across the hierarchy judges every hop.
+For hold every partition output has a minimum outside delay of 0 ps and every input one of
++20 ps. An output therefore holds its data for at least the 10 ps hold uncertainty past the late
+mean clock arrival, and an input counts on data that comes no earlier than 20 ps past the early
+one. Across a hop between abutting partitions the output's promise, seen from the capturing
+partition, must still lie 20 ps past that partition's early mean arrival. At the fast corner,
+which sets the budget:
 
-The -30 ps minimum holds only while the port registers of a partition are clocked close together.
-A hop's hold needs the skew between the launching and capturing port registers, the clock
-variation on their unshared clock paths (about 24 ps at 5% of 240 ps per side at the fast corner),
-the 10 ps hold uncertainty and the flop's hold time, together no more than the two sides' 60 ps
-and the channel. With the top's taps balanced to 10 ps, that leaves about 15 ps between the west
-and the east port registers of one partition. The sign-off clock check holds every port register
-within 30 ps of the mean arrival, which is wider than this, so the hop budget rests on flat timing
-(finding R17).
+* the late mean arrival inside a partition lies about 24 ps after the early one (5% variation
+  each way on its tree of about 150 ps, with the slews), and the promise counts from the late one;
+* the top's six partition clock pins meet within 6 ps, because every tap is reached through a feed
+  buffer over the same length of wire (section Clock plan);
+* the unshared part of the top's tree between two columns (two cells and about 200 um of wire,
+  about 50 ps) adds 5 ps of variation.
+
+That gives 10 + 24 - 6 - 5 = 23 ps against the 20 ps that an input counts on. The clock tree check
+holds the six pins within 9 ps at the fast corner, where the budget would be used up. At the slow
+corner the partition's own variation is larger and the hold margins wider. The top pads its own
+paths into a partition (the dispatcher's beats, which leave 30 ps early, the table requests, the
+reset and the scan enable) against the partition's timing view, and the paths that it takes from a
+partition the same way. Flat timing across the hierarchy judges every hop (``make
+check-flat-timing``).
+
+Release 1.0 gave every port a minimum of -30 ps, so each hop was padded on both sides for 60 ps of
+skew between partitions. On that layout the abutting hops kept 84 ps or more of hold in flat timing
+at the fast corner, while the middle column's pins came 28 ps before the outer ones there, and the
+port hold buffers were the largest class of cells that layout added (2,517 per partition).
+
+The budget takes the mean arrival as the reference for every port register. A port register that
+is clocked late pads its own path inside the partition, so the hop does not rest on how close the
+port registers stand to the mean (finding R17), only on the six pins and on flat timing.
 
 The functional constraints hold one timing exception at the top: the multicycle path from
 ``control_reset`` to ``control_clk`` endpoints described in section Clocks.

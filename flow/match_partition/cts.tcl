@@ -15,10 +15,10 @@ foreach macro [masters_of fakeram7_128x64] {
 }
 
 # TREE
-# A leaf buffer takes up to 48 sinks within 50 um. With 24 within 30 um the tree had 1,509 cells
-# against about 970, and the register arrivals spread over 33 ps at the slow corner against 42.
+# A leaf buffer takes up to 64 sinks within 60 um. With 24 within 30 um the tree had 1,509 cells
+# against about 850, and the register arrivals spread over 33 ps at the slow corner against 38.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 48 -sink_clustering_max_diameter 50
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 64 -sink_clustering_max_diameter 60
 
 # UPPER LEVELS OF THE TREE
 # The buffers above the leaves switch every cycle at high drive, and the tree builder puts
