@@ -104,7 +104,7 @@ check-ir-total:
 BAD_DIR := build/checks/bad
 CHECKS_BAD := checks-bad-withdrawn checks-bad-floorplan checks-bad-vt checks-bad-ir checks-bad-flat-timing \
   checks-bad-clock-tree checks-bad-flow-reports scan-shift-partition-bad scan-shift-top-bad fourstate-bad \
-  partition-equiv-bad
+  partition-equiv-bad mutant-proof-bad
 FLAT_BAD_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_NETLIST=$(BAD_DIR)/flat_hierarchy/match_partition.v \
   TOP_NETLIST=$(BAD_DIR)/flat_hierarchy/match_engine.v PARTITION_SPEF=none TOP_SPEF=none \
   FLAT_SDC=$(BAD_DIR)/flat_hierarchy/func.sdc FLAT_MODE=func FLAT_CORNER=SS
@@ -308,3 +308,4 @@ handoff-check-bad: $(HANDOFF_TOP_TIMING)
 	grep -E '^FAIL withdrawn shapes: .*fakeram_256x64' $(HANDOFF_BAD_DIR)/check.log
 
 include tools/equiv.mk
+include tools/mutant_proofs.mk

@@ -58,6 +58,7 @@ signoff_step() {
 step "lock" signoff lock
 step "model self-test" python3 model/selftest.py
 step "own checks fail on bad inputs" make checks-bad
+step "mutant proofs" make mutant-proofs
 
 # FUNCTION
 signoff_step "partition bench" signoff/match_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/partition_bench
