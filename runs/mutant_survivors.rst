@@ -81,30 +81,96 @@ Every kill is in the main bench, so it also counts at a release, which leaves ex
 Equivalent mutants
 ------------------
 
-These change no output under any input that the interface allows, for the reasons given.
+These change no output under any input that the interface allows. Each one is now proved with
+the equivalence checker by ``make mutant-proof-<name>``, and ``make mutant-proofs`` runs all five.
+make copies ``rtl/`` under ``build/mutants/<name>``, applies the patch
+``tests/cases/mutants/<name>.patch`` there, synthesizes the mutated unit, proves that netlist
+equal to the mutant's RTL and then to the frozen RTL. Every proof starts with the unit held in
+reset for 16 cycles, the specification's shortest core reset. Where the reasoning needs more, a
+harness in ``tests/cases/mutants`` gives the unit exactly the inputs that its neighbours can
+give, and compares only what they read.
 
-- ``rtl/table_port.sv:221``, the load of ``write_data`` made unconditional (partition).
-  ``held_data`` changes only on the edge that enters ``DECODE``, and ``write_data`` takes it on
-  the next edge in both versions, so the two agree in every cycle after the first table request.
-  Before it, ``write_data`` is read only with ``test_mode`` high, and the map and filter then hold
-  no defined value, because the partition has had no table request. From a start of zeros they
-  agree from the first cycle.
-- ``rtl/bank_crossbar.sv:80``, ``table_wait[2]`` inverted at the register output (partition).
-  Only bit 4 is read. The mutated counter steps through 0, 5, 2, 7, 4, 1, 6, 3, 8, 13, 10, 15,
-  12, 9, 14, 11 and reaches 16 after 16 increments, as the plain one does, and both clear on a
-  reset and on a grant and hold once bit 4 is set.
-- ``rtl/walker.sv:467``, ``post_event_delimiter`` reset to 1 (top). The extra delimiter event
-  reaches the boundary unit in the first cycle after the reset, on a lane that holds no segment.
-  An empty lane makes no record or state return, and its load replaces the lane's whole boundary
-  state with the header's.
-- ``rtl/boundary_unit.sv:276``, reset lost on ``quoted[1]`` to ``quoted[3]`` (top). The ring
-  clears within three cycles of a reset of 16 or more, and the lanes are empty until their next
-  load, which replaces the flag.
-- ``rtl/boundary_unit.sv:146``, the mode term of ``delimiter_end`` stuck at 1 (top).
-  ``delimiter_end`` is read only inside the branch that already requires ``byte_valid`` and the
-  delimiter mode. A Yosys equivalence run of the two boundary units (``equiv_make``, ``equiv_simple``,
-  ``equiv_induct``), made by hand and not kept, proved every output equal. The only unproven pair
-  was the mutated wire itself.
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - unit proved, assumptions
+     - result
+   * - ``rtl/table_port.sv:221``, the load of ``write_data`` made unconditional (partition),
+       ``table_port_write_data``
+     - ``table_port_harness``: no request reaches the port while its reset is asserted. The
+       frozen RTL may power up as serves (mode replace).
+     - proved
+   * - ``rtl/bank_crossbar.sv:80``, ``table_wait[2]`` inverted at the register output (partition),
+       ``bank_crossbar_table_wait``
+     - ``bank_crossbar`` with every input free, both designs powering up alike (mode reset)
+     - proved
+   * - ``rtl/walker.sv:467``, ``post_event_delimiter`` reset to 1 (top),
+       ``walker_post_event_delimiter``
+     - ``boundary_harness`` with the extra delimiter event, as below (mode reset)
+     - proved for the boundary unit; the step from the walker is reasoning
+   * - ``rtl/boundary_unit.sv:276``, reset lost on ``quoted[1]`` to ``quoted[3]`` (top),
+       ``boundary_unit_quoted_reset``
+     - ``boundary_harness`` (mode reset)
+     - proved
+   * - ``rtl/boundary_unit.sv:146``, the mode term of ``delimiter_end`` stuck at 1 (top),
+       ``boundary_unit_delimiter_end``
+     - ``boundary_unit`` with every input free (mode reset)
+     - proved
+
+All five passed in ``make mutant-proofs`` on commit b5d5b57, in 148 s on four threads with
+synthesis. The two checker jobs took 111 s for the walker mutant, 15 s for the table port, 14 s
+for the crossbar, and 2 s and 1 s for the boundary unit mutants. ``make mutant-proof-bad`` runs the boundary harness on ``quoted_now`` stuck
+at 0 (``rtl/boundary_unit.sv:80``, which ``test=joint_reset`` kills) and got NOT-EQUIVALENT
+(exit 1) on the same commit, with the mutant's netlist still proved equal to its own RTL. It is
+part of ``make checks-bad``, and CI runs ``make mutant-proofs`` as a step of its own.
+
+The reasons, and what each proof assumes:
+
+- ``write_data`` (table port). ``held_data`` changes only on the edge that enters ``DECODE``,
+  and ``write_data`` takes it on the next edge in both versions, so the two agree from the first
+  table request on. Before it the mutant's ``write_data`` holds the power-up value of
+  ``held_data``, which the frozen RTL could also have powered up with, so the proof lets the frozen
+  RTL's power-up be chosen (mode replace). With the same power-up in both (mode reset) the checker
+  finds the expected difference before the first request. The harness ANDs ``request_valid`` with
+  the reset. Without that, the checker showed a request in a reset cycle loading ``held_data``
+  without ``DECODE``, and the mutant's ``write_data`` then takes a request that was never
+  answered, which the map and filter show while ``test_mode`` is high. No such request occurs in
+  the engine: the partition's request register clears with its reset, and the table bridge is in
+  reset from three edges before the partition's logic. At the partition's own pins this is an
+  assumption on the top.
+- ``table_wait[2]`` (crossbar). Only bit 4 is read. The mutated counter steps through 0, 5, 2, 7,
+  4, 1, 6, 3, 8, 13, 10, 15, 12, 9, 14, 11 and reaches 16 after 16 increments, as the plain one
+  does. Both clear on a reset and on a grant and hold once bit 4 is set. The proof needs no
+  assumption past the first reset.
+- ``post_event_delimiter`` (walker). The register drives only the boundary unit's
+  ``event_delimiter``, and reset to 1 it is high in every cycle after a reset edge, where the plain
+  one is low. The harness parameter ``EXTRA_DELIMITER`` adds exactly that event to the frozen
+  boundary unit. The extra event lands on a slot that holds no context, and the slot's load
+  replaces its whole state. That the patched walker is the frozen walker with this event is read
+  from the RTL, not proved: a proof of the whole walker, patched against frozen, found no register
+  relation and ended without an answer (exit 2 after 486 s, a run of the same checker job on the
+  patches of commit b5d5b57, outside the make target and not kept).
+- ``quoted[1]`` to ``quoted[3]`` (boundary unit). The ring clears within four edges of a reset, so
+  after a reset of 16 cycles the two units hold the same state. In between, the walker sends the
+  unit nothing and reads nothing of it.
+- ``delimiter_end`` (boundary unit). ``delimiter_end`` is read only inside the branch that already
+  requires ``byte_valid`` and the delimiter mode, so the change is combinational and needs no
+  harness. This replaces the earlier equivalence run that was not kept.
+
+``boundary_harness`` holds the walker's side of the boundary unit, as read from
+``rtl/walker.sv`` with ``test_mode`` low:
+
+- Every reset lasts at least 16 cycles, the specification's minimum.
+- In the cycle after a reset edge the walker's item stage registers are clear, so the unit gets
+  no load, byte or event, and the record flag is not read.
+- The item stage serves one ring slot a cycle in turn from the reset. A slot gets a byte or an
+  event only in its load cycle or once it has been loaded since the reset.
+- The record flag is read in every other cycle. The depth, the record fields and the next state
+  are read only for a slot in its load cycle or loaded since the reset.
+
+While ``test_mode`` is high every item queue entry loads in every cycle, so the last rule does not
+hold. The interface defines no record or state return then.
 
 Not told apart by the specification
 -----------------------------------
@@ -182,8 +248,10 @@ Left open
   that the rule defines. A table access with ``test_mode`` high is left undefined and not tested.
 - The record merge's alternation between the rows is stated, but a test at the ports cannot see
   which row a record came from, so no test checks it.
-- Of the equivalences, only that of the ``delimiter_end`` term was proved. The others rest on the
-  reasoning above.
+- All five equivalences are proved at their unit. The walker mutant is proved as the event that
+  it adds at the boundary unit, and the step from the walker's register to that event rests on
+  reading the RTL. The harnesses' rules on the walker and on the table bridge are read from the
+  RTL and are not proved.
 - The new runs passed on the final netlists of the last whole runs (the partition's netlist with
   the top's RTL, and the top's netlist with the partition's RTL) in the simulator from an unknown
   start. The sign-off command's gate-level runs were not made.
