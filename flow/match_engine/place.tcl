@@ -20,6 +20,10 @@ set divider [get_cells -filter "is_sequential == true" u_clock_divider.*]
 set divider_inverter [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
   [get_pins u_clock_divider.u_clock_buffer/A]] -filter "direction == output"]]
 set clock_cells [concat $divider $divider_inverter [get_cells u_clock_divider.u_clock_buffer] [get_cells u_clock_mux.*]]
+# The two reset samplers hold the divider, and their path to it is the top's longest: they
+# launch from the tree, about 470 ps after the pin at the slow corner, and the divider takes
+# the clock at the pin. They stand in the row above it.
+set sampler_cells [get_cells {u_reset_control.core_sample* u_reset_control.control_sample*}]
 [$block findInst [get_full_name $divider]] swapMaster [$db findMaster SDFHx4_ASAP7_75t_L]
 if {[string match INV* [get_property $divider_inverter ref_name]]} {
   [$block findInst [get_full_name $divider_inverter]] swapMaster [$db findMaster INVx4_ASAP7_75t_L]
@@ -28,6 +32,13 @@ set x [expr {$centre + 4.0}]
 foreach cell $clock_cells {
   set inst [$block findInst [get_full_name $cell]]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($clock_row_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + 2.16}]
+}
+set x [expr {$centre + 4.0}]
+foreach cell $sampler_cells {
+  set inst [$block findInst [get_full_name $cell]]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round(($clock_row_y + $row_height) * $dbu)}]
   $inst setPlacementStatus FIRM
   set x [expr {$x + 2.16}]
 }
@@ -155,8 +166,10 @@ foreach cell $clock_cells {
 }
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $density -skip_initial_place
-foreach cell $clock_cells {
+# The placer changes no cells, as in the partition: its own repair passes run on cells that are
+# still spreading, and the repairs below buffer the placed nets.
+global_placement -timing_driven -density $density -skip_initial_place -keep_resize_below_overflow 0
+foreach cell [concat $clock_cells $sampler_cells] {
   [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
 }
 estimate_parasitics -placement
