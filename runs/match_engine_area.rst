@@ -70,14 +70,14 @@ Hold margins
 We timed the release's routed top once on a fresh global route and once on its extraction, and
 compared every end under 40 ps of hold at the fast corner:
 
-=============================  =====  ===============  ===============  ==============
+=============================  =====  ================  ===============  ==============
 ends at the fast corner        count  shift under 2 ps  worst 1 in 100   worst
-=============================  =====  ===============  ===============  ==============
-scan links                     4,357  97.5%            -3.5 ps          -35.1 ps
-functional paths               2,437  96.1%            -18.8 ps         -28.5 ps
-port paths                     200    91.0%            -10.9 ps         -11.5 ps
-port paths, shift mode         188    53.2%            -30.6 ps         -30.7 ps
-=============================  =====  ===============  ===============  ==============
+=============================  =====  ================  ===============  ==============
+scan links                     4,357  97.5%             -3.5 ps          -35.1 ps
+functional paths               2,437  96.1%             -18.8 ps         -28.5 ps
+port paths                     200    91.0%             -10.9 ps         -11.5 ps
+port paths, shift mode         188    53.2%             -30.6 ps         -30.7 ps
+=============================  =====  ================  ===============  ==============
 
 A negative shift means that extraction read less hold than the estimate. The port ends in
 shift mode move by 30 ps together. We take this to come from their budgets, which count from
