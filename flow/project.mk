@@ -163,8 +163,7 @@ checks-bad-clock-tree: build/platform/asap7.done
 	tests/cases/flat_hierarchy/make_bad_input.py $(BAD_DIR)/flat_hierarchy
 	! $(FLAT_BAD_ENV) $(LAYOUT_RUN) scripts/check_clock_tree.tcl > $(BAD_DIR)/flat_hierarchy/clock_tree.log 2>&1
 	grep -E '^FAIL core_clk skew across the block' $(BAD_DIR)/flat_hierarchy/clock_tree.log
-	! $(FLAT_BAD_ENV) FLAT_CORNER=FF $(LAYOUT_RUN) scripts/check_clock_tree.tcl > $(BAD_DIR)/flat_hierarchy/clock_tree_ff.log 2>&1
-	grep -E '^FAIL partition clock pins' $(BAD_DIR)/flat_hierarchy/clock_tree_ff.log
+	grep -E '^FAIL partition clock pins' $(BAD_DIR)/flat_hierarchy/clock_tree.log
 
 checks-bad-flow-reports:
 	tests/cases/flow_reports/make_bad_input.py $(BAD_DIR)/flow_reports

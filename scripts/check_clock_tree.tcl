@@ -148,25 +148,23 @@ foreach partition $partitions {
 }
 
 # PARTITION CLOCK PINS
-# The partitions' hold minimums count on their six clock pins meeting within 9 ps at the fast
-# corner (specification, section I/O budgets). Flat timing judges the hops at every corner.
-set pin_spread_limit(FF) 9
-if {[info exists pin_spread_limit($flat_corner)]} {
-    set pin_arrivals {}
-    foreach partition $partitions {
-        set time [arrival [get_pins $partition/clk]]
-        if {$time eq ""} {
-            puts "FAIL $partition: no clock at its pin"
-            incr failures
-            continue
-        }
-        lappend pin_arrivals $time
+# The partitions' hold minimums count on their six clock pins meeting within 8 ps at every
+# corner (specification, section I/O budgets). Flat timing judges the hops themselves.
+set pin_spread_limit 8
+set pin_arrivals {}
+foreach partition $partitions {
+    set time [arrival [get_pins $partition/clk]]
+    if {$time eq ""} {
+        puts "FAIL $partition: no clock at its pin"
+        incr failures
+        continue
     }
-    if {[llength $pin_arrivals]} {
-        set pin_arrivals [lsort -real $pin_arrivals]
-        judge "partition clock pins" [expr {[lindex $pin_arrivals end] - [lindex $pin_arrivals 0]}] \
-            $pin_spread_limit($flat_corner) "([format %.1f [lindex $pin_arrivals 0]] to [format %.1f [lindex $pin_arrivals end]])"
-    }
+    lappend pin_arrivals $time
+}
+if {[llength $pin_arrivals]} {
+    set pin_arrivals [lsort -real $pin_arrivals]
+    judge "partition clock pins" [expr {[lindex $pin_arrivals end] - [lindex $pin_arrivals 0]}] $pin_spread_limit \
+        "([format %.1f [lindex $pin_arrivals 0]] to [format %.1f [lindex $pin_arrivals end]])"
 }
 
 puts "CLOCK TREE: $flat_corner, $failures failed"

@@ -21,16 +21,16 @@ sdc = ["constraints/match_partition/shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.020, 0.400]
-output_ns = [0.000, 0.420]
+input_ns = [0.015, 0.400]
+output_ns = [-0.020, 0.420]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.020, 2.0]
-output_ns = [0.000, 2.0]
+input_ns = [0.015, 2.0]
+output_ns = [-0.020, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -32,15 +32,15 @@ set core [at_mean_arrival core_clk]
 # Inputs get 20 ps less than outputs, because their hold buffers cost setup at the slow corner. A hop then still
 # closes with 140 ps of skew between the launching and the capturing register.
 # Hold minimums come from the tree that the top builds, as the specification derives them in section
-# I/O budgets. An output holds its data at least the hold uncertainty past the latest mean arrival, which
-# reaches an abutting partition's input at least 20 ps past its earliest mean arrival: the partition's own
-# clock variation (24 ps at the fast corner) covers the top's 6 ps between column clock pins and the 5% on
-# their unshared paths. An input therefore counts on 20 ps. The top pads its own paths into a partition against
-# the partition's timing view, and flat timing across the hierarchy judges every hop.
+# I/O budgets. An output holds its data at least 20 ps more than the hold uncertainty past the mean arrival,
+# and an input counts on data 15 ps past it. Across a hop the two leave 10 + 20 - 15 = 15 ps for the top's skew
+# between column clock pins and the variation on their unshared paths (5 ps at the fast corner), so the pins
+# may stand up to 10 ps apart. The top pads its own paths into a partition against the partition's timing view,
+# and flat timing across the hierarchy judges every hop.
 set outside_max 420
 set outside_input_max 400
-set outside_input_min 20
-set outside_output_min 0
+set outside_input_min 15
+set outside_output_min -20
 
 # BEAT CHAIN
 set_input_delay {*}$core -max $outside_input_max [get_ports beat_in_*]

@@ -28,8 +28,8 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # The hold minimums are the functional ones, because shift runs on the same tree.
-set outside_input_min 20
-set outside_output_min 0
+set outside_input_min 15
+set outside_output_min -20
 
 # SCAN PORTS
 set scan_inputs [get_ports {scan_en scan_in*}]
