@@ -10,6 +10,8 @@ from the second. R15 was found by the throughput model after both reviews and ch
 architecture (per-macro arbitration). R16 came from the partition's first layouts and changed its
 port budgets. Both changes were then reviewed by a reviewer who had only the requirements and the
 plan, which gave R17 and R18. R19 came from the partition's sign-off and changed the item hop.
+R20 to R24 came from a review of release 1.1's hop budget and partition clock feeds by a reviewer
+who had only the requirements, the plan and the change.
 
 The testbench runs are named by their ``+test=`` argument, and the seeds are those of the bench's
 run list. A run named here passes when every record and state return it checks matches the
@@ -251,3 +253,52 @@ the macro's typical-only view.
      - Fixed. Every AXI ready and valid output is ANDed low by the core-domain ``control_reset``.
      - ``test=joint_reset``, seeds 1 and 2 (a write held through the reset, no ready or valid in the
        stretch) and the four-state reset simulation
+   * - R20
+     - With the first 1.1 minimums (0 ps on outputs, +20 ps on inputs) an output whose register
+       shares its clock path with the reference register gets the reference's late-to-early spread
+       back as clock pessimism (22.9 ps on ``beat_out_data[10]`` at the fast corner), so it
+       guarantees data only 10 ps past the early reference while the next partition counts on
+       20 ps. Every west-to-east beat and item hop and every east-to-west credit hop then rested on
+       the cells' own delay, not on the budget.
+     - serious
+     - The minimums are -20 ps on outputs and +15 ps on inputs, which compose to 15 ps for the
+       top's pin skew and variation whatever the output shares (specification, section I/O
+       budgets).
+     - flat timing across the hierarchy on the release 1.1 layouts (every chain hop group at
+       every corner and mode), and the clock tree check's partition clock pin line
+   * - R21
+     - The top's ECO round can still move a column's pins after the tree: its table-bus step puts
+       a 12.6 ps BUFx2 in front of a tap whose requests have under 25 ps of setup, and its tap
+       balancing works at the slow corner with a 10 ps tolerance, which a tap early by wire keeps
+       at the fast corner.
+     - serious
+     - Partly fixed. The clock tree check fails a layout whose six partition clock pins stand more
+       than 8 ps apart at any corner, so such a layout fails sign-off instead of passing it. The
+       ECO's tap steps stay. On the release 1.1 layout the table-bus step did not fire (the
+       requests kept 95 to 176 ps of setup).
+     - the clock tree check at every corner (``make check-clock-tree``)
+   * - R22
+     - The top pads the paths that it takes from a partition against the partition's timing view,
+       which read 16.9 ps more hold than flat timing on the table responses of ``u_partition_4``
+       in the release layout. Without the padding that the old output minimum put inside the
+       partition, flat timing there could fall below zero while the top's own check passed.
+     - serious
+     - The output minimum of -20 ps (R20) puts that padding back inside the partition. The gap
+       between the view and flat timing is not explained and stays open.
+     - flat timing groups ``table_response_*``, ``credit_out_*`` and ``item_out_*`` at every
+       corner and mode
+   * - R23
+     - The budget was shown at the fast corner only, where the pin check also stood, while the
+       top's variation is larger at the slow corner.
+     - minor
+     - The derivation holds at every corner with up to 7 ps of the top's variation, and the pin
+       check runs at every corner.
+     - the clock tree check at SS, TT and FF
+   * - R24
+     - The 6 ps between column pins named no run and no wire model, and the middle and east feeds
+       stand at one point, so the trunk's east branch drives two feed inputs against one.
+     - minor
+     - The pin arrivals of the release 1.1 layout on extracted wires are in the run record
+       *Partition: placed cells cut at their causes*. The feeds are not offset; the pin check
+       judges what is left.
+     - the clock tree check on the final layouts

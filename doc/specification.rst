@@ -810,27 +810,31 @@ and reset paths close the same way, and the top registers each partition's table
 more before the bridge, because the far partitions lie more than a cycle of wire from the south
 strip.
 
-For hold every partition output has a minimum outside delay of 0 ps and every input one of
-+20 ps. An output therefore holds its data for at least the 10 ps hold uncertainty past the late
-mean clock arrival, and an input counts on data that comes no earlier than 20 ps past the early
-one. Across a hop between abutting partitions the output's promise, seen from the capturing
-partition, must still lie 20 ps past that partition's early mean arrival. At the fast corner,
-which sets the budget:
+For hold every partition output has a minimum outside delay of -20 ps and every input one of
++15 ps, both counted from the mean clock arrival inside the partition. An output therefore holds
+its data for at least 20 ps more than the 10 ps hold uncertainty past the reference register's
+clock, and an input counts on data that comes no earlier than 15 ps past it. Across a hop from
+partition P to partition Q the two checks compose as follows, at any corner:
 
-* the late mean arrival inside a partition lies about 24 ps after the early one (5% variation
-  each way on its tree of about 150 ps, with the slews), and the promise counts from the late one;
-* the top's six partition clock pins meet within 6 ps, because every tap is reached through a feed
-  buffer over the same length of wire (section Clock plan);
-* the unshared part of the top's tree between two columns (two cells and about 200 um of wire,
-  about 50 ps) adds 5 ps of variation.
+* P's check guarantees its data no earlier than its reference's late arrival plus 30 ps, less the
+  clock pessimism that P's launching register shares with the reference. That share is at most
+  the reference's own late-to-early spread, so the guarantee is at least the reference's early
+  arrival plus 30 ps.
+* Q pads every input so that data at its reference's early arrival plus 15 ps meets hold at the
+  late arrival of its capturing register.
+* In flat timing the launch takes P's pin at its early arrival and the capture Q's pin at its late
+  one. The difference is the skew between the two column clock pins plus the variation on the
+  top's unshared paths to them (5% each way on two cells and about 200 um of wire, about 5 ps at
+  the fast corner and 7 ps at the slow one).
 
-That gives 10 + 24 - 6 - 5 = 23 ps against the 20 ps that an input counts on. The clock tree check
-holds the six pins within 9 ps at the fast corner, where the budget would be used up. At the slow
-corner the partition's own variation is larger and the hold margins wider. The top pads its own
-paths into a partition (the dispatcher's beats, which leave 30 ps early, the table requests, the
-reset and the scan enable) against the partition's timing view, and the paths that it takes from a
-partition the same way. Flat timing across the hierarchy judges every hop (``make
-check-flat-timing``).
+Counting the hold uncertainty once in flat timing and once on each side alone, the hop keeps
+10 + 20 - 15 = 15 ps for the pin skew and the top's variation, so the six partition clock pins may
+stand up to 8 ps apart at every corner. The clock tree check holds them to that. The top's tree
+reaches every tap through a feed buffer over the same length of wire (section Clock plan), which
+keeps the pins together at every corner. The top pads its own paths into a partition (the
+dispatcher's beats, which leave 30 ps early, the table requests, the reset and the scan enable)
+against the partition's timing view, and the paths that it takes from a partition the same way.
+Flat timing across the hierarchy judges every hop (``make check-flat-timing``).
 
 Release 1.0 gave every port a minimum of -30 ps, so each hop was padded on both sides for 60 ps of
 skew between partitions. On that layout the abutting hops kept 84 ps or more of hold in flat timing

@@ -34,8 +34,8 @@ set core [at_mean_arrival core_clk]
 # Hold minimums come from the tree that the top builds, as the specification derives them in section
 # I/O budgets. An output holds its data at least 20 ps more than the hold uncertainty past the mean arrival,
 # and an input counts on data 15 ps past it. Across a hop the two leave 10 + 20 - 15 = 15 ps for the top's skew
-# between column clock pins and the variation on their unshared paths (5 ps at the fast corner), so the pins
-# may stand up to 10 ps apart. The top pads its own paths into a partition against the partition's timing view,
+# between column clock pins and the variation on their unshared paths (5 to 7 ps), so the pins may stand up
+# to 8 ps apart. The top pads its own paths into a partition against the partition's timing view,
 # and flat timing across the hierarchy judges every hop.
 set outside_max 420
 set outside_input_max 400
