@@ -8,7 +8,7 @@ partitions' clock pins. The RTL, the synthesis script and the testbench are thos
 Each layout below is the partition's flow from synthesis to the ECO round (about three minutes on
 four threads), counted by ``scripts/count_placed_cells.tcl``. The runs were made one change at a
 time on top of commit a40594d in scratch checkouts; the kept changes are in commits f32e08f,
-e159acd and 0994a4e.
+e159acd, 0994a4e and f284c55.
 
 Hop hold budgets
 ----------------
@@ -36,9 +36,17 @@ corner, and the middle tap through cells, which are faster at the fast corner. T
 now reaches every tap through a feed buffer halfway out over equal wire (the middle feed stands
 as far east of the centre), and the six pins meet within 6 ps at the fast corner.
 
-With that, the specification's section I/O budgets derives the new minimums: 0 ps on outputs
-and +20 ps on inputs. The clock tree check holds the six pins within 9 ps at the fast corner,
-where the derivation's margin ends, and flat timing judges every hop.
+With that, the specification's section I/O budgets derives the new minimums. A first pair, 0 ps on
+outputs and +20 ps on inputs, was shown short by a review of the change (finding R20): an output
+register that shares its clock path with the reference register gets the reference's 23 ps
+late-to-early spread back as clock pessimism, so the output check promised data only 10 ps past
+the early reference while the next partition counted on 20 ps. Those layouts met hold in flat
+timing only through the cells' own delay. The kept pair, -20 ps on outputs and +15 ps on inputs,
+leaves 15 ps for the top's pin skew and its variation whatever the output shares, and costs
+about 700 cells a partition against the first pair. The clock tree check holds the six pins
+within 8 ps at every corner, and flat timing judges every hop. On the layout of commit f284c55
+(flow databases, extracted) the pins stood 6.3, 5.7 and 5.4 ps apart at the slow, typical and
+fast corners, and flat timing passed every group in both modes at every corner.
 
 Buffers that the placer kept
 ----------------------------
@@ -131,12 +139,18 @@ Runs
      - 2,902
      - 974
      - +24.4 ps
-   * - leaves of 64 sinks within 60 um (kept)
+   * - leaves of 64 sinks within 60 um
      - 51,956
      - 552
      - 2,817
      - 845
      - +15.3 ps
+   * - minimums -20 ps out, +15 ps in (kept, commit f284c55)
+     - 52,650
+     - 1,212
+     - 2,816
+     - 832
+     - +17.2 ps
 
 Tried and not kept:
 
