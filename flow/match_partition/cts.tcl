@@ -181,6 +181,9 @@ repair_timing -setup -skip_pin_swap
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $dont_use_cells
+# A small delay cell in front of both macros of a pair drove their write-data pins at 340 ps of
+# slew against the 320 ps limit at the slow corner, so slews are mended with 10% in hand.
+repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

@@ -9,6 +9,7 @@ report_timing_summary 5_global_route slow
 # Repair on global routes, then legal places for what it added
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
