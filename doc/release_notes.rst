@@ -1,13 +1,55 @@
-======================
-Release notes, 1.0
-======================
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 of the match engine is the commit that the README names. It recovers cells that
+layout added in release 1.0 and keeps the RTL, the testbench and every limit of 1.0. Its layouts
+were built from a clean clone of its commit with an empty build folder, and its figures are those
+of the runs that the README names.
+
+What changed
+------------
+
+* The partition's port hold minimums are -20 ps on outputs and +15 ps on inputs (were -30 ps on
+  both), derived in the specification's section I/O budgets from the top's tree. The partition's
+  timing views change accordingly, and the top now pads its own paths into and out of the
+  partitions against them.
+* The top's tree reaches each column's tap through a feed buffer over equal wire, so the six
+  partition clock pins meet within 8 ps at every corner, which the clock tree check now holds.
+* Timing-driven placement at both levels keeps none of its interim buffers, the partition's
+  clock leaves take up to 64 sinks, each macro's clock buffer is chosen among more feeds, the top
+  restitches its scan chains leaf by leaf after the tree, and the top's hold repair may use the
+  largest delay cell. The top's reset samplers stand beside the divider.
+* Placed cells: 339,758 against 367,850 (6 x 52,639 + 23,924 against 6 x 56,700 + 27,650).
+* The documents pass a docutils check in ``make test``, and the five equivalent mutants have
+  proofs that ``make mutant-proofs`` runs.
+
+For a chip that holds release 1.0
+---------------------------------
+
+* Pins: the top's pin order and pin shapes are unchanged (``doc/match_engine_pins.txt`` is the same
+  file, and the hand-off check compares it with the built LEF).
+* LEF: the top's outline, pins and obstructions are those of 1.0, since the floorplan did not
+  change.
+* Port timing: the top's ports keep their budgets. Their arcs in the Liberty views move by a few
+  picoseconds with the new layout (see the README's table for the slacks), so the chip must take
+  the 1.1 views.
+* Clock insertion: the top's insertion from ``clk`` changes with the feed buffers and the new
+  partition tree; the integration notes give the 1.1 figures, which replace those of 1.0 on the
+  chip's clock root.
+
+Release 1.0
+===========
 
 Release 1.0 of the match engine is commit 8045ac2. Its layouts were built from a clean clone of
 that commit with an empty build folder, and its figures are those of the release runs named in the
 README. Later commits change only documents and run records.
 
 What the release holds
-======================
+----------------------
 
 * The RTL of the top (``match_engine``) and the partition (``match_partition``), frozen at commit
   5328076 with one change since (the partition's loop assertions arm after a held reset).
@@ -25,7 +67,7 @@ What the release holds
   state-to-macro note (``doc/``).
 
 Known limitations
-=================
+-----------------
 
 * The state macros have a typical-only timing view, so every path through them is an estimate at
   the slow and fast corners, and their power is the 2.0 mW per macro that the limits give.
@@ -47,6 +89,6 @@ Known limitations
 * The suggested placement of two engines on one chip has not been laid out.
 
 Open items
-==========
+----------
 
 See the README's section Closed and open, which is kept current with the runs.

@@ -93,51 +93,81 @@ Placed size
 
 We count the placed cells of each level by class on its final database (``make placed-cells``,
 tables in ``runs/``). Per partition, the 45,804 synthesized cells hold 19,766 scan flops, 77 clock
-gates and 25,961 cells of logic, and layout adds the following.
+gates and 25,961 cells of logic, and the top's 16,300 hold 4,457 flops. Layout adds the following.
+Release 1.0 is commit 8045ac2 and release 1.1 the commit that the README names.
 
 .. list-table:: Cells added in layout, per partition and at the top
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 12 12 12 12 24
 
    * - class
-     - partition
-     - top
-     - cause
+     - partition 1.0
+     - partition 1.1
+     - top 1.0
+     - top 1.1
+     - what sets it in 1.1
    * - clock tree
      - 1,509
+     - 832
      - 330
-     - 16 macros and 19,766 flops on a 60 ps skew budget
+     - 288
+     - leaves of up to 64 sinks within 60 um, one buffer for each macro
    * - port buffers
      - 1,080
+     - 1,081
      - 795
-     - one on every port
+     - 794
+     - one on every switching port, which sign-off requires
    * - setup repair
      - 4,230
+     - 753
      - 2,220
-     - the read path and the port budgets
+     - 263
+     - the read path and the crossbar; the placer keeps none of its interim buffers
    * - hold buffers on chain hops and ports
      - 2,517
+     - 1,192
      - 2,943
-     - the specification's port minimum of -30 ps
+     - 1,491
+     - the port minimums of section I/O budgets, and at the top the dispatcher's 30 ps lead
    * - hold buffers on scan links
      - 1,112
+     - 438
      - 1,854
+     - 605
      - links between clock leaves
    * - hold buffers on functional paths
      - 719
+     - 515
      - 1,373
-     - skew between leaves
+     - 1,534
+     - at the top mostly the segment inputs into the input buffer, whose minimum is 0 ps
    * - long-wire and slew repeaters
      - 79
+     - 2,063
      - 1,379
-     - the 256-bit beat buses across the top
+     - 2,146
+     - the scan enable's 19,766 loads (about 630), the crossbar, and the nets that the placer's
+       buffers used to serve; at the top the table buses of up to 450 um
 
-With these the engine places 6 x 56,700 + 27,650 = 367,850 cells. The synthesized logic alone is
-291,000 cells, so about 300,000 placed cells cannot be met at four walkers without cutting
-function: full scan makes the flops 43% of a partition's synthesized cells, and the -30 ps port
-minimum on every chain hop costs about two hold buffers a port. Three walkers would reach 18 bytes
-per cycle, below the 20 that the workload needs, so ``WALKERS`` stays at 4 and the placed total
-stands 23% over the plan. The figures come from the release build (commit f0e3140).
+With these the engine places 6 x 52,639 + 23,924 = 339,758 cells, against 367,850 in release 1.0.
+That is 13% over the plan's 300,000 and 3% over the 330,000 that release 1.1 aimed at. The
+synthesized logic alone is 291,124 cells, so layout now adds 48,600 of which 13,000 are clock
+tree and port buffers. What limits the rest:
+
+* Full scan makes the flops 43% of a partition's synthesized cells, and each of the 19,766 scan
+  enable loads needs its share of a buffer tree.
+* A partition input needs about 24 ps of path from its pin at the fast corner (its register's
+  late clock against the reference's early one, the hold time and the uncertainty, less the
+  15 ps minimum), which is one delay cell. At the top the segment inputs need about 45 ps,
+  because the 5% clock variation on the top's tree of about 290 ps at the fast corner counts on
+  both sides of their 0 ps minimum.
+* The crossbar's request and return nets span the macro rows, and at the top the table buses run
+  up to 450 um, so their repeaters stay.
+
+Five walkers would only add cells, and three cannot reach 20 bytes per cycle, so ``WALKERS`` stays at
+4. The counts come from the layouts of release 1.1, which a clean build of its commit gives
+exactly.
 
 Data flow
 =========
