@@ -143,7 +143,7 @@ register and macro clock pin with a macro's own insertion from its view. The che
 Liberty table at the same slews and load. Both sides come from the same layout and the same timing
 engine, so what is left is the tables' linear interpolation between their points and the
 difference between the view session's own extraction and the final parasitics. That came to at
-most 1.23 ps at the partition. We allow 2.0 ps, which is 0.3% of the period and a tenth of the
+most 1.99 ps at the partition in release 1.1 (1.55 ps in 1.0), which is close to the bound. We allow 2.0 ps, which is 0.3% of the period and a tenth of the
 setup uncertainty.
 
 ``make handoff-check-bad`` runs the check on a copy of the top's views with one fault of each kind
@@ -152,7 +152,7 @@ width in the netlist, a pin of the wrong direction, a signal pin on M8, two pins
 slow view's insertion 40 ps short, an output 25 ps later in the layout than in its view, and an
 instance of a withdrawn shape.
 
-.. list-table:: Hand-off check on the release build
+.. list-table:: Hand-off check on the release 1.1 build
    :header-rows: 1
    :widths: 34 33 33
 
@@ -169,8 +169,8 @@ instance of a withdrawn shape.
      -
      - 798 pins agree
    * - port timing, every corner
-     - 2,168 arcs, at most 1.55 ps apart
-     - 1,294 arcs, at most 1.03 ps apart
+     - 2,168 arcs, at most 1.99 ps apart
+     - 1,294 arcs, at most 1.22 ps apart
    * - clock insertion, every corner
      - pass
      - pass
@@ -190,7 +190,10 @@ Clock
 =====
 
 The clock root enters at ``clk`` on M7 in the centre of the south edge. The top's tree runs up an
-M7 trunk to the middle channel, where each column's pair of partition clock pins shares one tap.
+M7 trunk to the middle channel, where each column's pair of partition clock pins shares one tap,
+reached through a feed buffer over the same length of wire as the others. The six partition pins
+meet within 8 ps at every corner (4.9 to 5.8 ps in release 1.1), which the partitions' hold
+budgets count on.
 The divider takes the clock straight from the pin, and ``control_clk`` follows the divider register,
 its buffer and the test clock mux.
 
@@ -198,7 +201,7 @@ The insertion caps are there to balance the block with its neighbours on the chi
 The clock tree check across the hierarchy (``make check-clock-tree``, without derates, with the
 constraints' BUFx2 driving ``clk``) reads:
 
-.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release runs
+.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release 1.1 runs
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -209,36 +212,36 @@ constraints' BUFx2 driving ``clk``) reads:
      - FF
    * - ``core_clk``, latest sink
      - 650 ps
-     - 502.8 ps
-     - 387.4 ps
-     - 324.6 ps
+     - 486.8 ps
+     - 366.2 ps
+     - 302.5 ps
    * - ``control_clk``, latest sink
      - 765 ps
-     - 466.3 ps
-     - 338.1 ps
-     - 264.1 ps
+     - 426.6 ps
+     - 305.5 ps
+     - 235.7 ps
    * - ``core_clk`` skew across the block
      - 120 ps
-     - 51.8 ps
-     - 54.4 ps
-     - 60.3 ps
+     - 71.7 ps
+     - 53.7 ps
+     - 51.0 ps
    * - partition, pin to latest sink
      - 380 ps
-     - 274.5 ps
-     - 205.5 ps
-     - 169.2 ps
+     - 276.1 ps
+     - 201.0 ps
+     - 163.1 ps
    * - skew within a partition
      - 60 ps
-     - 33.2 ps
-     - 31.4 ps
-     - 32.5 ps
+     - 51.5 ps
+     - 35.8 ps
+     - 32.6 ps
 
 The top's Liberty gives the insertion as a function of the slew at ``clk``, and the chip reads it
-there. At 20 ps of slew the latest sink is at 472.17 ps (SS), 357.06 ps (TT) and 299.48 ps (FF) for
-a rising clock. The clock tree check reads more because its BUFx2 driver adds its own delay and
-slew. The earliest sink of the view, 0.35 ps at SS, is the divider's register next to the pin,
+there. At 20 ps of slew the latest sink is at 447.88 ps (SS), 338.91 ps (TT) and 281.49 ps (FF) for
+a rising clock (472.17, 357.06 and 299.48 ps in release 1.0). The clock tree check reads more because its BUFx2 driver adds its own delay and
+slew. The earliest sink of the view, 0.28 ps at SS, is the divider's register next to the pin,
 which the clock tree check counts as part of ``control_clk``'s tree. The partition's own Liberty
-gives 276.93 ps (SS), 206.72 ps (TT) and 169.97 ps (FF) from its pin at 20 ps. These view figures
+gives 278.39 ps (SS), 202.86 ps (TT) and 164.60 ps (FF) from its pin at 20 ps. These view figures
 rest on the macro's typical-only view.
 
 The 785 top registers that launch beats and table requests into the partitions are clocked about

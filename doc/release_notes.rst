@@ -30,16 +30,15 @@ What changed
 For a chip that holds release 1.0
 ---------------------------------
 
-* Pins: the top's pin order and pin shapes are unchanged (``doc/match_engine_pins.txt`` is the same
-  file, and the hand-off check compares it with the built LEF).
-* LEF: the top's outline, pins and obstructions are those of 1.0, since the floorplan did not
-  change.
-* Port timing: the top's ports keep their budgets. Their arcs in the Liberty views move by a few
-  picoseconds with the new layout (see the README's table for the slacks), so the chip must take
-  the 1.1 views.
-* Clock insertion: the top's insertion from ``clk`` changes with the feed buffers and the new
-  partition tree; the integration notes give the 1.1 figures, which replace those of 1.0 on the
-  chip's clock root.
+* Pins: the top's pin order and pin shapes are unchanged. The built pin order equals
+  ``doc/match_engine_pins.txt``, and the top's and the partition's LEF abstracts are the same files
+  as in 1.0.
+* LEF: unchanged, as above, since neither floorplan changed.
+* Port timing: the top's ports keep their budgets, but their arcs in the Liberty views move with
+  the new layout, so the chip must take the 1.1 views and time the block again.
+* Clock insertion: the latest sink of the top's view at 20 ps of slew moved from 472.17 to
+  447.88 ps at SS, 357.06 to 338.91 ps at TT and 299.48 to 281.49 ps at FF. The chip's clock root
+  must be balanced again to these figures.
 
 Release 1.0
 ===========

@@ -170,3 +170,43 @@ so every figure here is an estimate.
      - 0
      - 3,847 um2 cells
      - 8045ac2
+   * - ``match_partition_area``
+     - partition
+     - ECO round, sign-off timing, electrical and clocks
+     - +15.9
+     - 0
+     - +6.3
+     - 1 track (global route)
+     - 0
+     - 10,966 um2 cells
+     - 639ddd2
+   * - ``match_engine_area``
+     - top
+     - ECO round, sign-off timing, electrical and clocks
+     - +27.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - not recorded
+     - 7a1279f
+   * - ``release_1_1``
+     - partition
+     - whole sign-off with ``--record`` and with the release bars, SIGNOFF PASS
+     - +15.9
+     - 0
+     - +6.3
+     - 1 track (global route)
+     - 0
+     - 10,966 um2 cells
+     - 639ddd2
+   * - ``release_1_1``
+     - top
+     - whole sign-off with ``--record`` and with the release bars, SIGNOFF PASS
+     - +6.9
+     - 0
+     - +12.2
+     - 1 track (global route)
+     - 0
+     - 3,533 um2 cells
+     - 639ddd2
