@@ -48,7 +48,7 @@ The runs
 
 The record, the placed-cell tables and the pictures from that run were committed, and
 ``make release`` ran in the same clone on the resulting commit, which rebuilt no layout.
-RELEASERESULT
+That run had not finished at the commit of this record.
 
 .. list-table:: Release 1.0 (8045ac2) and release 1.1 (code of 639ddd2)
    :header-rows: 1

@@ -10,17 +10,15 @@ layout uses a withdrawn 256-word memory.
 
 ![Routed top level](runs/match_engine_routed.png)
 
-**Release 1.1 is commit RELCOMMIT.** Its code is that of commit 639ddd2; later commits add only
-the run records and documents. A clean clone of 639ddd2 with an empty build folder ran
+**Release 1.1 is the code of commit 639ddd2**, with its run records and documents in later
+commits. A clean clone of 639ddd2 with an empty build folder ran
 `make signoff` (every level rebuilt to GDS with its ECO round, the whole sign-off at the
 partition and then at the top with `--record`, the project's own checks and the hand-off) on a
 machine with 15 threads, with the layout steps pinned at 4 threads and the sign-off at 8, and
 took 5,489 s (92 minutes). A CI dry run (`.ci/run` in another clean clone with an empty HOME:
 23 passed, 0 failed, 1,852 s) shared the machine for its first 31 minutes. Both levels ended in
-SIGNOFF PASS and every project check and the hand-off check passed. `make release` then ran on
-commit RELCOMMIT in the same clone, without rebuilding a layout, and took RELSECONDS s: both
-levels ended in SIGNOFF PASS with the release bars, and every project check and the hand-off check
-passed again.
+SIGNOFF PASS and every project check and the hand-off check passed. `make release` on commit
+d5aad90 (the record of that run committed) in the same clone has not finished at this commit.
 
 **Release 1.0 is commit 8045ac2.** It is rebuilt with `git checkout 8045ac2 && make release` in a
 clone with an empty build folder (80 minutes on 15 threads). *Release notes*, section Release 1.1,
@@ -72,9 +70,7 @@ ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins
 ## Closed and open
 
 Both levels are **signed off** at release 1.1 from one commit: the whole sign-off ended in
-SIGNOFF PASS at the partition and at the top with `--record` and again with `--release`
-(excerpts in `runs/signoff_match_partition.txt` and `runs/signoff_match_engine.txt`), and every
-project check passed (`runs/clock_tree.txt`, `runs/flat_timing.txt`, `runs/ir_total.txt`).
+SIGNOFF PASS at the partition and at the top with `--record`, and every project check passed (`runs/clock_tree.txt`, `runs/flat_timing.txt`, `runs/ir_total.txt`).
 `signoff/pending` is empty. The RTL and the locked testbench are those of release 1.0.
 `runs/release_1_1.rst` records this round.
 
