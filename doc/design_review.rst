@@ -275,7 +275,7 @@ the macro's typical-only view.
      - Partly fixed. The clock tree check fails a layout whose six partition clock pins stand more
        than 8 ps apart at any corner, so such a layout fails sign-off instead of passing it. The
        ECO's tap steps stay. On the release 1.1 layout the table-bus step did not fire (the
-       requests kept 86.9 to 180.6 ps of setup there).
+       requests kept 111.9 to 185.6 ps of setup there).
      - the clock tree check at every corner (``make check-clock-tree``)
    * - R22
      - The top pads the paths that it takes from a partition against the partition's timing view,
