@@ -81,6 +81,14 @@ Closed in release 1.1:
   buffers over equal wire; the placer keeps none of its interim buffers; larger clock leaves and
   better macro clock feeds in the partition; the top's scan chains restitched leaf by leaf after
   the tree; delay cells in the top's hold repair; the top's reset samplers beside the divider.
+- Margins of 1.0 that 1.1 lowers, each with its reason and result: the partition's port hold
+  minimums went from -30 ps on both sides to -20 ps on outputs and +15 ps on inputs, derived from
+  the top's tree in the specification's section I/O budgets (flat timing keeps every hop group at
+  28.9 ps or more of hold at FF); the top's route-stage hold margin went from 10 to 3 ps, because
+  97% of scan links and 96% of functional ends moved by under 2 ps between the estimate and the
+  extraction and the ECO round repairs on extracted wires (the top's hold at sign-off is
+  +12.2 ps). The top's ECO margin for its first hold repair rose from 5 to 10 ps. The SDC's
+  uncertainties, derates and the top's port budgets are unchanged.
 - The hop budget and the feed buffers were reviewed by a reviewer who had only the requirements,
   the plan and the change (design review R20 to R24). The clock tree check now holds the six
   partition clock pins within 8 ps at every corner.
