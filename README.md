@@ -26,7 +26,7 @@ says what changed between the two and what a chip that holds 1.0 must take again
 
 ## Targets and results
 
-Figures come from the runs of release 1.1 named above, and the 1.0 figure stands in brackets
+Figures come from the runs of release 1.1 named above, and the 1.0 figure stands in parentheses
 beside the size, power, slack and drop rows. Paths through the state memories rest on their
 typical-only timing view and their power on the 2.0 mW per macro that the limits give, so those
 figures are estimates.
