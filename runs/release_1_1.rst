@@ -48,7 +48,15 @@ The runs
 
 The record, the placed-cell tables and the pictures from that run were committed, and
 ``make release`` ran in the same clone on the resulting commit, which rebuilt no layout.
-That run had not finished at the commit of this record.
+That run (commit d5aad90) took 4,846 s and ended as the first did:
+
+::
+
+    SIGNOFF PASS match_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS match_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its sign-off figures equal those of the first run, so the record check passed at both levels,
+and the project's checks gave the same figures.
 
 .. list-table:: Release 1.0 (8045ac2) and release 1.1 (code of 639ddd2)
    :header-rows: 1

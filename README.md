@@ -10,15 +10,17 @@ layout uses a withdrawn 256-word memory.
 
 ![Routed top level](runs/match_engine_routed.png)
 
-**Release 1.1 is the code of commit 639ddd2**, with its run records and documents in later
-commits. A clean clone of 639ddd2 with an empty build folder ran
+**Release 1.1 is commit d5aad90.** Its code is that of commit 639ddd2, and later commits add only
+run records and documents. A clean clone of 639ddd2 with an empty build folder ran
 `make signoff` (every level rebuilt to GDS with its ECO round, the whole sign-off at the
 partition and then at the top with `--record`, the project's own checks and the hand-off) on a
 machine with 15 threads, with the layout steps pinned at 4 threads and the sign-off at 8, and
 took 5,489 s (92 minutes). A CI dry run (`.ci/run` in another clean clone with an empty HOME:
 23 passed, 0 failed, 1,852 s) shared the machine for its first 31 minutes. Both levels ended in
-SIGNOFF PASS and every project check and the hand-off check passed. `make release` on commit
-d5aad90 (the record of that run committed) in the same clone has not finished at this commit.
+SIGNOFF PASS and every project check and the hand-off check passed. With that run's record
+committed as d5aad90, `make release` ran in the same clone without rebuilding a layout and took
+4,846 s: both levels ended in SIGNOFF PASS with the release bars (29 checks at the partition and 30
+at the top), and every project check and the hand-off check passed again.
 
 **Release 1.0 is commit 8045ac2.** It is rebuilt with `git checkout 8045ac2 && make release` in a
 clone with an empty build folder (80 minutes on 15 threads). *Release notes*, section Release 1.1,
@@ -41,7 +43,7 @@ figures are estimates.
 | static IR drop per rail | 0.5% partition, 2.5% top, 3% in all | 0.471% VDD, 0.435% VSS (1.0: 0.456%, 0.372%) | 1.411% VDD, 1.390% VSS (1.0: 1.723%, 1.662%) | sign-off, ir; `make check-ir-total` (1.882% and 1.826% in all; 1.0: 2.179% and 2.034%) |
 | power at the workload | | 119.1 mW (1.0: 120.3) | 731.5 mW with six partitions (1.0: 739.7) | sign-off, power |
 | flat timing across the hierarchy | slack >= 0 | | every group passes in both modes at every corner (all paths: worst +10.2 ps setup, +6.3 ps hold; 1.0: +17.9, +1.2) | `make check-flat-timing` |
-| SLVT share of cells | at most 35% | 6.5% | 1.5% | `make check-vt` (6.3% in all) |
+| SLVT share of cells | at most 35% | 2.7% | 9.3% | `make check-vt` (3.2% in all) |
 | throughput, sustained workload | 0.83 bytes per walker per cycle, 20 per cycle | | 0.932 and 22.36 | testbench `+test=workload` |
 | bank conflicts, sustained workload | | | 0.84% of requests lost, 0.119 per 100 bytes | `make bench-requests` (release 1.0; the RTL is unchanged) |
 | walk loop | 4 cycles to the macro pins | | held in every run | loop-bound assertion in the RTL |
@@ -70,7 +72,9 @@ ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins
 ## Closed and open
 
 Both levels are **signed off** at release 1.1 from one commit: the whole sign-off ended in
-SIGNOFF PASS at the partition and at the top with `--record`, and every project check passed (`runs/clock_tree.txt`, `runs/flat_timing.txt`, `runs/ir_total.txt`).
+SIGNOFF PASS at the partition and at the top with `--record` and again with `--release`
+(excerpts in `runs/signoff_match_partition.txt` and `runs/signoff_match_engine.txt`), and every
+project check passed (`runs/clock_tree.txt`, `runs/flat_timing.txt`, `runs/ir_total.txt`).
 `signoff/pending` is empty. The RTL and the locked testbench are those of release 1.0.
 `runs/release_1_1.rst` records this round.
 
