@@ -20,7 +20,8 @@ took 5,489 s (92 minutes). A CI dry run (`.ci/run` in another clean clone with a
 SIGNOFF PASS and every project check and the hand-off check passed. With that run's record
 committed as d5aad90, `make release` ran in the same clone without rebuilding a layout and took
 4,846 s: both levels ended in SIGNOFF PASS with the release bars (29 checks at the partition and 30
-at the top), and every project check and the hand-off check passed again.
+at the top), and every project check and the hand-off check passed again. A second CI dry run on
+commit 839dc77, with the release records in, gave 23 passed and 0 failed in 1,890 s.
 
 **Release 1.0 is commit 8045ac2.** It is rebuilt with `git checkout 8045ac2 && make release` in a
 clone with an empty build folder (80 minutes on 15 threads). *Release notes*, section Release 1.1,
