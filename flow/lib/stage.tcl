@@ -113,3 +113,39 @@ proc report_read_path {name} {
   report_checks -path_delay max -corner slow -from $outer -to $words -group_path_count 16 \
     -endpoint_path_count 1 -format end -digits 1 >> $file
 }
+
+# INPUT CELLS AT THEIR PINS
+# The first cell behind each input port is moved to its pin, for the next legalization to settle.
+# Placed where its load pulls it, up to 21 ps of port wire lay ahead of it, and the timing view
+# then read setup at those inputs up to 2 ps early, because the view's tables follow the input
+# slew only up to the first cell and so miss the slew that the wire adds. Only cells with the
+# status PLACED move, so a locked round leaves the others where they are.
+proc move_input_cells_to_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$box getDX])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$box getDY])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "PORT CELLS: $moved input cells moved to their pins"
+}

@@ -6,10 +6,18 @@ global_route -congestion_report_file $report_dir/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_summary 5_global_route slow
 
+# MACRO CLOCK FEEDS
+# The tree stage chose each macro's feed on placement estimates. On the routes of release 1.1 one
+# macro came in ahead of every register and set the partition's skew (51.5 ps in place, 33.2 ps
+# in release 1.0), so an early macro is fed again on global routes.
+source $::env(FLOW_DIR)/match_partition/macro_clock.tcl
+refeed_early_macros
+
 # Repair on global routes, then legal places for what it added
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 repair_design -slew_margin 10
+move_input_cells_to_pins
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
