@@ -11,7 +11,7 @@ set added_patterns {
   {^scan_out_buffer_[0-9]+$}            port
   {^(wire|load_slew|max_length|max_cap|fanout)[0-9]+$} repeater
   {^(clkbuf|clkinv|clkload|clk_gate_clone)_}         clock
-  {^(macro_clock_buffer|clock_tap|clock_feed|clock_trunk|clock_root|top_clock_root|clock_delay)_?} clock
+  {^(macro_clock_buffer|clock_tap|clock_feed|clock_trunk|clock_root|top_clock_root|clock_delay|eco_clock)_?} clock
   {^divider_state_delay_}               hold
   {^(TAP|PHY_EDGE)_}                    tap
   {^FILLER_}                            fill
@@ -145,6 +145,7 @@ foreach {key label} $classes {
   set area($key) 0.0
 }
 set hold_masters {}
+set eco_clock_cells 0
 set dbu [$block getDbUnitsPerMicron]
 
 foreach inst [$block getInsts] {
@@ -172,6 +173,9 @@ foreach inst [$block getInsts] {
     set class $kind
   } else {
     set class logic
+  }
+  if {[string match eco_clock_* $name]} {
+    incr eco_clock_cells
   }
   incr count($class)
   set area($class) [expr {$area($class) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -207,5 +211,6 @@ dict for {short number} $hold_masters {
   lappend masters "$short $number"
 }
 puts $out "hold buffers by cell: [join [lsort -dictionary $masters] {, }]"
+puts $out "clock-tree cells include $eco_clock_cells clock delay cells of the repair round (eco_clock_*)"
 close $out
 puts "COUNT: [$block getName] $placed placed cells, table in $::env(COUNT_TABLE)"
