@@ -153,6 +153,14 @@ partition spreads its upper tree buffers, or delaying each leaf at its input wit
 instead of a second strong buffer, would take that current off those sections. Neither was
 tried in this round, because the drop meets its share.
 
+Release 1.1 (commit 639ddd2) reads 1.411% on VDD, at ``eco_clock_leaf_3438543`` (323.6, 177.4 um),
+one of the ECO round's leaf delay cells beside the trunk, so the worst point is still on the rail
+sections under the M7 gap. The 1.677% above was read on the layout of commit 7a1279f. Between the
+two, the top's partition taps began to be fed through buffers over equal wire (commit e159acd),
+the reset samplers moved beside the divider (7c99f99), and the partitions took new hold budgets
+and clock leaves. No drop run was made on a layout between them, so which of these took the drop
+from 1.677% to 1.411% is not traced.
+
 Results
 -------
 
