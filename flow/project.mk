@@ -245,14 +245,16 @@ handoff-partition: $(PARTITION_DIR)/6_final.gds $(PARTITION_LAST_NETLIST) $(PART
 	$(call handoff_copy,$(PARTITION),$(PARTITION_DIR)/6_final.gds,$(PARTITION_LAST_NETLIST),$(PARTITION_DIR)/$(PARTITION_LAST_STAGE).spef)
 	cp $(PARTITION_DIR)/views/$(PARTITION).lef $(PARTITION_VIEW_LIBS) $(HANDOFF_DIR)/$(PARTITION)/
 
+# The top's netlist holds the partition as a cell, so the partition's Liberty views go with it.
 handoff-top: $(TOP_DIR)/6_final.gds $(TOP_LAST_NETLIST) $(TOP_DIR)/$(TOP_LAST_STAGE).spef \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(corner).done) scripts/pin_order.py
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(corner).done) $(PARTITION_VIEW_LIBS) scripts/pin_order.py
 	$(call handoff_copy,$(TOP),$(TOP_DIR)/6_final.gds,$(TOP_LAST_NETLIST),$(TOP_DIR)/$(TOP_LAST_STAGE).spef)
 	missing=0; \
 	for view in $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS); do \
 	  if [ -f $$view ]; then cp $$view $(HANDOFF_DIR)/$(TOP)/; else echo "missing $$view"; missing=1; fi; \
 	done; \
 	exit $$missing
+	cp $(PARTITION_VIEW_LIBS) $(HANDOFF_DIR)/$(TOP)/
 	scripts/pin_order.py $(HANDOFF_DIR)/$(TOP)/$(TOP).lef $(TOP) $(HANDOFF_DIR)/$(TOP)/$(notdir $(PIN_ORDER))
 
 handoff-notes: $(HANDOFF_NOTES)
@@ -305,7 +307,8 @@ handoff-check-partition:
 
 handoff-check-top:
 	scripts/check_handoff.py $(TOP) $(HANDOFF_DIR)/$(TOP) --timing $(HANDOFF_CHECK_DIR) \
-	  --signal-top 7 --supply-layers M8 M9 --pin-order $(PIN_ORDER) --tolerance $(HANDOFF_TOLERANCE)
+	  --signal-top 7 --supply-layers M8 M9 --pin-order $(PIN_ORDER) --tolerance $(HANDOFF_TOLERANCE) \
+	  --also $(notdir $(PARTITION_VIEW_LIBS))
 
 # The check must fail on a copy of the top's views with one fault of each kind.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad

@@ -311,6 +311,7 @@ def main():
     parser.add_argument("--supply-layers", nargs="+", required=True)
     parser.add_argument("--pin-order", help="the pin order file to hold to the LEF")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--also", nargs="*", default=[], help="further files that the folder must hold")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -320,6 +321,7 @@ def main():
                 "%s_func.sdc" % level, "%s_shift.sdc" % level] + ["%s_%s.lib" % (level, corner) for corner in CORNERS]
     if arguments.pin_order:
         expected.append(os.path.basename(arguments.pin_order))
+    expected += arguments.also
     missing = [name for name in expected if not os.path.isfile(os.path.join(folder, name))
                or not os.path.getsize(os.path.join(folder, name))]
     result.report(not missing, "views", "missing " + " ".join(missing) if missing else "%d files" % len(expected))
