@@ -112,4 +112,20 @@ foreach clock [all_clocks] {
   }
 }
 close $report
-puts "HANDOFF TIMING: $report_file written"
+
+# MEAN SINK ARRIVAL
+# The port budgets count from each clock's mean arrival at the registers, which a view cannot
+# carry, so it goes to a file of its own beside the report. It is counted as the constraints
+# count it, on the routed tree and without derates, at the same clock slew as the views.
+set ::clock_tree_built 1
+set mean_file [regsub {\.txt(\.partial)?$} $report_file {_clock.txt}]
+set means [open $mean_file w]
+foreach clock [all_clocks] {
+  set mean [mean_clock_arrival [get_name $clock]]
+  if {$mean == 0.0} {
+    error "no register sink found for [get_name $clock]"
+  }
+  puts $means [format "MEAN corner %s clock %s rise %.2f clock_slew %s" $corner [get_name $clock] $mean $clock_slew]
+}
+close $means
+puts "HANDOFF TIMING: $report_file and $mean_file written"
