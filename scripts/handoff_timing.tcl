@@ -115,17 +115,54 @@ close $report
 
 # MEAN SINK ARRIVAL
 # The port budgets count from each clock's mean arrival at the registers, which a view cannot
-# carry, so it goes to a file of its own beside the report. It is counted as the constraints
-# count it, on the routed tree and without derates, at the same clock slew as the views.
+# carry, so it goes to a file of its own beside the report. The registers are those that the
+# constraints count (rising-edge registers, without macros, clock gates and the divider), on the
+# routed tree and without derates, over the clock slews of the views' tables, because a chip's
+# root drives clk with a slew of its own. Early and late arrivals are averaged apart, because
+# the pins' capacitance ranges keep them some picoseconds apart without any derate.
 set ::clock_tree_built 1
-set mean_file [regsub {\.txt(\.partial)?$} $report_file {_clock.txt}]
-set means [open $mean_file w]
-foreach clock [all_clocks] {
-  set mean [mean_clock_arrival [get_name $clock]]
-  if {$mean == 0.0} {
+proc register_means {clock} {
+  set early_sum 0.0
+  set late_sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set drives_clock 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set drives_clock 1
+      }
+    }
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    if {$drives_clock || ![regexp "\\([get_name $clock] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      continue
+    }
+    set early_sum [expr {$early_sum + $early}]
+    set late_sum [expr {$late_sum + $late}]
+    incr count
+  }
+  if {!$count} {
     error "no register sink found for [get_name $clock]"
   }
-  puts $means [format "MEAN corner %s clock %s rise %.2f clock_slew %s" $corner [get_name $clock] $mean $clock_slew]
+  return [list [expr {$early_sum / $count}] [expr {$late_sum / $count}] $count]
+}
+
+set mean_file [regsub {\.txt(\.partial)?$} $report_file {_clock.txt}]
+set means [open $mean_file w]
+foreach slew {5 10 20 40 80 160 320} {
+  set_input_transition $slew $clock_port
+  foreach clock [all_clocks] {
+    lassign [register_means $clock] early late count
+    set helper [mean_clock_arrival [get_name $clock]]
+    if {abs(($early + $late) / 2 - $helper) > 0.05} {
+      error "[get_name $clock] mean arrival [expr {($early + $late) / 2}] differs from the constraints' $helper"
+    }
+    puts $means [format "MEAN corner %s clock %s clock_slew %s early %.2f late %.2f registers %d" \
+      $corner [get_name $clock] $slew $early $late $count]
+  }
 }
 close $means
 puts "HANDOFF TIMING: $report_file and $mean_file written"

@@ -1,0 +1,132 @@
+set platform $::env(PLATFORM_DIR)
+set handoff $::env(HANDOFF_DIR)
+set corner $::env(DROP_IN_CORNER)
+set reading $::env(DROP_IN_READING)
+set trial_spef $::env(DROP_IN_SPEF)
+set report_file $::env(DROP_IN_REPORT)
+set code [dict get {slow SS typical TT fast FF} $corner]
+if {$reading ni {view netlist}} {
+    error "reading $reading: view or netlist"
+}
+
+# LIBRARIES
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT SLVT RVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+}
+if {$reading eq "view"} {
+    read_liberty $handoff/match_engine_$corner.lib
+} else {
+    read_liberty $handoff/match_partition_$corner.lib
+    read_verilog $handoff/match_engine.v
+}
+
+# TRIAL
+read_verilog $::env(DROP_IN_NETLIST)
+link_design drop_in_trial
+set engine_names [lsort [lmap cell [get_cells -filter "ref_name == match_engine" *] {get_full_name $cell}]]
+if {$engine_names ne {engine_lower engine_upper}} {
+    error "the trial holds $engine_names, not engine_lower and engine_upper"
+}
+
+# PARASITICS
+# The trial's own nets come from its layout. Until that is extracted they have no wire.
+if {$reading eq "netlist"} {
+    foreach engine $engine_names {
+        read_spef -path $engine $handoff/match_engine.spef
+    }
+}
+if {$trial_spef ne "none"} {
+    read_spef $trial_spef
+}
+
+# CONSTRAINTS
+read_sdc $::env(DROP_IN_SDC)
+
+set report [open $report_file w]
+puts $report "CONDITIONS reading $reading corner $corner trial_spef [file tail $trial_spef]"
+dict for {engine clocks} $::engine_references {
+    dict for {clock pair} $clocks {
+        puts $report [format "REFERENCE engine %s clock %s early %.2f late %.2f" $engine $clock {*}$pair]
+    }
+}
+
+# PORT SLACKS
+# Every trial port but clk leads to one engine pin, so the port's worst slack is that pin's.
+proc slack_text {value} {
+    if {abs($value) > 1e20} {
+        return none
+    }
+    return [format %.2f $value]
+}
+foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
+    if {$port eq "clk"} {
+        continue
+    }
+    set object [get_ports $port]
+    set setup [slack_text [get_property $object slack_max]]
+    set hold [slack_text [get_property $object slack_min]]
+    puts $report "PORT $port direction [get_property $object direction] setup $setup hold $hold"
+}
+
+# CLOCK ARRIVAL
+# Sink arrivals are given without derates, as the views give the insertion. Each engine is read
+# with the other's clock input cut, so that the latency report covers its own sinks alone.
+unset_timing_derate
+# In the netlist reading the clk pin is a pin of the hierarchy, and its first cells stand for it.
+proc clock_loads {engine} {
+    set pin [get_pins engine_$engine/clk]
+    if {![get_property $pin is_hierarchical]} {
+        return $pin
+    }
+    return [get_pins -of_objects [get_nets engine_$engine/clk] -filter "direction == input"]
+}
+foreach engine {upper lower} {
+    set other [expr {$engine eq "upper" ? "lower" : "upper"}]
+    set other_loads [clock_loads $other]
+    set_disable_timing $other_loads
+    set pin [lindex [clock_loads $engine] 0]
+    lassign [required_arrival $pin core_clk] pin_early pin_late
+    set pin_slew [get_property $pin slew_max_rise]
+    set pin_slews [list [get_property $pin slew_min_rise] $pin_slew]
+
+    foreach clock {core_clk control_clk} {
+        if {$reading eq "view"} {
+            set inside [expr {([handoff_mean $clock early [lindex $pin_slews 0]] + [handoff_mean $clock late [lindex $pin_slews 1]]) / 2}]
+            set mean [expr {($pin_early + $pin_late) / 2 + $inside}]
+            set registers none
+            set session_clock core_clk
+        } else {
+            set arrivals [register_arrivals $engine $clock]
+            set mean [mean [lmap pair $arrivals {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]]
+            set registers [llength $arrivals]
+            set session_clock [engine_clock $engine $clock]
+        }
+        set earliest none
+        set latest none
+        if {$reading eq "netlist" || $clock eq "core_clk"} {
+            with_output_to_variable text {
+                report_clock_latency -include_internal_latency -digits 2 -clock [get_clocks $session_clock]
+            }
+            set edge ""
+            foreach line [split $text "\n"] {
+                regexp {^(rise|fall) -> } $line -> edge
+                if {$edge eq "rise" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> earliest latest]} {
+                    break
+                }
+            }
+            if {$latest eq "none"} {
+                error "no rise latency of $session_clock in engine_$engine"
+            }
+        }
+        puts $report [format "CLOCK engine %s clock %s pin_slew %.2f pin_arrival %.2f earliest %s mean %.2f latest %s registers %s" \
+            $engine $clock $pin_slew [expr {($pin_early + $pin_late) / 2}] $earliest $mean $latest $registers]
+    }
+    unset_disable_timing $other_loads
+}
+close $report
+puts "DROP-IN TIMING: $report_file written"
