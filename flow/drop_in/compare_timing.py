@@ -58,7 +58,7 @@ def read_report(path):
                 conditions = dict(zip(fields[1::2], fields[2::2]))
             elif fields[0] == "PORT" and len(fields) == 8:
                 ports[fields[1]] = {"direction": fields[3], "setup": fields[5], "hold": fields[7]}
-            elif fields[0] in ("REFERENCE", "CLOCK"):
+            elif fields[0] in ("REFERENCE", "CLOCK", "SKEW"):
                 continue
             else:
                 raise ReportError("%s: unparsed line: %s" % (path, line.strip()))

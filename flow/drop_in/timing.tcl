@@ -77,6 +77,8 @@ foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
 # Sink arrivals are given without derates, as the views give the insertion. Each engine is read
 # with the other's clock input cut, so that the latency report covers its own sinks alone.
 unset_timing_derate
+set clock_means {}
+
 # In the netlist reading the clk pin is a pin of the hierarchy, and its first cells stand for it.
 proc clock_loads {engine} {
     set pin [get_pins engine_$engine/clk]
@@ -96,8 +98,9 @@ foreach engine {upper lower} {
 
     foreach clock {core_clk control_clk} {
         if {$reading eq "view"} {
-            set inside [expr {([handoff_mean $clock early [lindex $pin_slews 0]] + [handoff_mean $clock late [lindex $pin_slews 1]]) / 2}]
-            set mean [expr {($pin_early + $pin_late) / 2 + $inside}]
+            set early_inside [handoff_mean $clock early [lindex $pin_slews 0]]
+            set late_inside [handoff_mean $clock late [lindex $pin_slews 1]]
+            set mean [expr {($pin_early + $pin_late + $early_inside + $late_inside) / 2}]
             set registers none
             set session_clock core_clk
         } else {
@@ -123,10 +126,14 @@ foreach engine {upper lower} {
                 error "no rise latency of $session_clock in engine_$engine"
             }
         }
+        dict set clock_means $clock $engine $mean
         puts $report [format "CLOCK engine %s clock %s pin_slew %.2f pin_arrival %.2f earliest %s mean %.2f latest %s registers %s" \
             $engine $clock $pin_slew [expr {($pin_early + $pin_late) / 2}] $earliest $mean $latest $registers]
     }
     unset_disable_timing $other_loads
+}
+dict for {clock means} $clock_means {
+    puts $report [format "SKEW clock %s upper_minus_lower %.2f" $clock [expr {[dict get $means upper] - [dict get $means lower]}]]
 }
 close $report
 puts "DROP-IN TIMING: $report_file written"
