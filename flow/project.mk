@@ -218,6 +218,9 @@ signoff-checks:
 # The views of each level as they stand, whether or not the level is signed off yet, named
 # after the level, with the top's pin order and the notes that the chip needs.
 HANDOFF_DIR := build/handoff
+HANDOFF_CHECK_DIR := build/handoff_check
+HANDOFF_PARTITION_TIMING := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK_DIR)/$(PARTITION)_$(corner).txt)
+HANDOFF_TOP_TIMING := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK_DIR)/$(TOP)_$(corner).txt)
 PARTITION_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/views/$(PARTITION)_$(corner).lib)
 TOP_VIEW_LEF := $(TOP_DIR)/views/$(TOP).lef
 TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(TOP)_$(corner).lib)
@@ -246,8 +249,11 @@ handoff-partition: $(PARTITION_DIR)/6_final.gds $(PARTITION_LAST_NETLIST) $(PART
 	cp $(PARTITION_DIR)/views/$(PARTITION).lef $(PARTITION_VIEW_LIBS) $(HANDOFF_DIR)/$(PARTITION)/
 
 # The top's netlist holds the partition as a cell, so the partition's Liberty views go with it.
+# The port budgets count from each clock's mean register arrival, which no view carries, so the
+# hand-off timing's figures of it go along in a file of their own.
 handoff-top: $(TOP_DIR)/6_final.gds $(TOP_LAST_NETLIST) $(TOP_DIR)/$(TOP_LAST_STAGE).spef \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(corner).done) $(PARTITION_VIEW_LIBS) scripts/pin_order.py
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(corner).done) $(PARTITION_VIEW_LIBS) scripts/pin_order.py \
+  $(HANDOFF_TOP_TIMING)
 	$(call handoff_copy,$(TOP),$(TOP_DIR)/6_final.gds,$(TOP_LAST_NETLIST),$(TOP_DIR)/$(TOP_LAST_STAGE).spef)
 	missing=0; \
 	for view in $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS); do \
@@ -255,6 +261,9 @@ handoff-top: $(TOP_DIR)/6_final.gds $(TOP_LAST_NETLIST) $(TOP_DIR)/$(TOP_LAST_ST
 	done; \
 	exit $$missing
 	cp $(PARTITION_VIEW_LIBS) $(HANDOFF_DIR)/$(TOP)/
+	{ echo "# Mean register arrival by corner, clock and clk slew in ps, without derates, written by"; \
+	  echo "# scripts/handoff_timing.tcl on the final layout of $(TOP)"; \
+	  cat $(HANDOFF_TOP_TIMING:.txt=_clock.txt); } > $(HANDOFF_DIR)/$(TOP)/$(TOP)_clock.txt
 	scripts/pin_order.py $(HANDOFF_DIR)/$(TOP)/$(TOP).lef $(TOP) $(HANDOFF_DIR)/$(TOP)/$(notdir $(PIN_ORDER))
 
 handoff-notes: $(HANDOFF_NOTES)
@@ -274,7 +283,6 @@ handoff-pin-order-committed:
 # HAND-OFF CHECK
 # Each level's own timing on its final layout, one session a corner, against which the views
 # are checked.
-HANDOFF_CHECK_DIR := build/handoff_check
 HANDOFF_TOLERANCE := 2.0
 HANDOFF_TIMING_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_CORNER=$* HANDOFF_REPORT=$@.partial $(LAYOUT_RUN) \
   -log $(@:.txt=.log) scripts/handoff_timing.tcl > /dev/null || { tail -20 $(@:.txt=.log); exit 1; }
@@ -293,9 +301,6 @@ $(HANDOFF_CHECK_DIR)/$(TOP)_%.txt: $(TOP_DIR)/$(TOP_LAST_STAGE).odb $(TOP_DIR)/$
 	  HANDOFF_SDC=$(TOP_FUNC_SDC) HANDOFF_MACRO_LIBS=$(PARTITION_VIEW_DIR)/$(PARTITION)_$*.lib $(HANDOFF_TIMING_RUN)
 	mv $@.partial $@
 
-HANDOFF_PARTITION_TIMING := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK_DIR)/$(PARTITION)_$(corner).txt)
-HANDOFF_TOP_TIMING := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK_DIR)/$(TOP)_$(corner).txt)
-
 # The partition is routed on M2 to M6 with its supply pins on M6, and the top's signals stay on
 # M7 and below under its M8 and M9 supply mesh.
 handoff-check: $(HANDOFF_PARTITION_TIMING) $(HANDOFF_TOP_TIMING)
@@ -308,7 +313,7 @@ handoff-check-partition:
 handoff-check-top:
 	scripts/check_handoff.py $(TOP) $(HANDOFF_DIR)/$(TOP) --timing $(HANDOFF_CHECK_DIR) \
 	  --signal-top 7 --supply-layers M8 M9 --pin-order $(PIN_ORDER) --tolerance $(HANDOFF_TOLERANCE) \
-	  --also $(notdir $(PARTITION_VIEW_LIBS))
+	  --also $(notdir $(PARTITION_VIEW_LIBS)) $(TOP)_clock.txt
 
 # The check must fail on a copy of the top's views with one fault of each kind.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
