@@ -151,6 +151,7 @@ FORCE:
 include flow/match_engine/match_engine.mk
 include flow/checks.mk
 include flow/project.mk
+include flow/drop_in/drop_in.mk
 
 # REQUEST COUNTS
 # The sign-off bench may not reach inside the design, so the workload run is repeated with a
