@@ -70,14 +70,12 @@ source $platform/openRoad/make_tracks.tcl
 proc track_grid {layer_name axis} {
   set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
   if {$axis eq "y"} {
-    set patterns [$grid getNumGridPatternsY]
     set pattern [$grid getGridPatternY 0]
   } else {
-    set patterns [$grid getNumGridPatternsX]
     set pattern [$grid getGridPatternX 0]
   }
   lassign $pattern origin count step
-  return [list $origin $step $patterns]
+  return [list $origin $step]
 }
 
 # Pins of one engine placed at (x, y) in one orientation, as {name layer low high centre}
