@@ -168,4 +168,3 @@ bench-requests: $(CELL_MODELS)
 	! grep -E 'BENCH FAIL|REQUESTS FAIL' $(REQUEST_DIR)/workload.log
 	grep -q '^BENCH PASS' $(REQUEST_DIR)/workload.log
 	grep -E '^FIGURE|^workload|whole run' $(REQUEST_DIR)/workload.log
-include flow/drop_in/layout.mk

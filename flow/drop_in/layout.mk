@@ -1,10 +1,3 @@
-ifndef LAYOUT_RUN
-include tools/tools.mk
-SHELL := /bin/bash
-.SHELLFLAGS := -eo pipefail -c
-.DELETE_ON_ERROR:
-endif
-
 # LOCATIONS
 # The trial reads the hand-off and the installed platform, nothing else of the build.
 DROP_IN_DIR := build/drop_in
