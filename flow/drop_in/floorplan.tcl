@@ -96,27 +96,29 @@ proc placed_pins {x y orientation} {
   return $placed
 }
 
-# Pins of one placement centred on a track, pins half a pitch off, and the offsets of every
-# pin that is off track, by layer
+# Pins of one placement centred on a track, pins that a wire on the nearest track still lands on
+# wholly, and the offsets of every pin that is off track, by layer
 proc track_counts {x y orientation} {
   set centred 0
-  set halfway 0
+  set reachable 0
   set off {}
   foreach pin [placed_pins $x $y $orientation] {
     lassign $pin name layer axis low high
     lassign [track_grid $layer $axis] origin step
     set offset [expr {($low + $high) / 2 - $origin}]
     set offset [expr {$offset - int(floor(double($offset) / $step)) * $step}]
+    set distance [expr {min($offset, $step - $offset)}]
+    set width [[[[ord::get_db] getTech] findLayer $layer] getWidth]
+    if {2 * $distance + $width <= $high - $low} {
+      incr reachable
+    }
     if {$offset == 0} {
       incr centred
       continue
     }
-    if {2 * $offset == $step} {
-      incr halfway
-    }
     dict lappend off $layer $offset
   }
-  return [list $centred $halfway $off]
+  return [list $centred $reachable $off]
 }
 
 # GRID STEPS
@@ -173,10 +175,11 @@ set west_margin [expr {int(ceil($side_margin_least * $dbu / $x_step)) * $x_step}
 
 # PLACEMENT SEARCH
 # The lower engine is mirrored about x, so its side pins keep their offsets from its top edge.
-# Its origin is the highest row that keeps the channel at its least width and leaves every pin
-# either centred on a track or half a pitch off, with the most pins centred. A second set of
-# tracks then runs midway between the platform's own through the pins that are off. A set
-# 8 nm from the M6 tracks, through pins that far off, gave those pins no access point.
+# Its M4 and M6 side pins cannot all be centred on the platform's tracks at once, because the
+# M6 tracks lie 4 nm past the M4 ones modulo their common 16 nm, as the engine's pins do, and
+# mirroring turns the pins' 4 nm into 12. Its origin is the highest row that keeps the channel at
+# its least width and lets a wire on the nearest track land wholly on every pin, with the most
+# pins centred. The obstruction shuts each pin in, so a pin that no track reaches has no access.
 set upper_y [expr {int(ceil(($supply_margin_least + [microns $engine_height] + $channel_least) * $dbu / $y_step)) * $y_step}]
 set pin_count [llength $engine_pins]
 set best {}
@@ -188,8 +191,8 @@ for {set row [expr {($upper_y - $engine_height) / $row_height}]} {$row > 0} {inc
   if {$lower_y < $supply_margin_least * $dbu} {
     break
   }
-  lassign [track_counts $west_margin $lower_y MX] centred halfway
-  if {$centred + $halfway == $pin_count && ($best eq "" || $centred > [lindex $best 1])} {
+  lassign [track_counts $west_margin $lower_y MX] centred reachable
+  if {$reachable == $pin_count && ($best eq "" || $centred > [lindex $best 1])} {
     set best [list $lower_y $centred]
   }
   if {$upper_y - $lower_y - $engine_height > ($channel_least + [microns $y_step]) * $dbu} {
@@ -197,7 +200,7 @@ for {set row [expr {($upper_y - $engine_height) / $row_height}]} {$row > 0} {inc
   }
 }
 if {$best eq ""} {
-  error "FLOORPLAN: no row puts the mirrored engine's pins on or midway between the tracks"
+  error "FLOORPLAN: no row lets the platform's tracks reach every pin of the mirrored engine"
 }
 set lower_y [lindex $best 0]
 set channel [expr {$upper_y - $lower_y - $engine_height}]
@@ -214,7 +217,6 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 [microns $die_width] 
 source $platform/openRoad/make_tracks.tcl
 
 # ENGINES
-set extra_tracks [dict create]
 place_macro -macro_name engine_lower -location [list [microns $west_margin] [microns $lower_y]] -orientation MX -exact
 place_macro -macro_name engine_upper -location [list [microns $west_margin] [microns $upper_y]] -orientation R0 -exact
 foreach name {engine_lower engine_upper} {
@@ -222,7 +224,7 @@ foreach name {engine_lower engine_upper} {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   set location [$inst getLocation]
-  lassign [track_counts [$box xMin] [$box yMin] [$inst getOrient]] centred halfway off
+  lassign [track_counts [$box xMin] [$box yMin] [$inst getOrient]] centred reachable off
   set rows_ok [expr {[$box yMin] % $row_height == 0 && [$box yMax] % $row_height == 0}]
   set sites_ok [expr {[$box xMin] % $site_width == 0}]
   set grid [$tech getManufacturingGrid]
@@ -230,33 +232,16 @@ foreach name {engine_lower engine_upper} {
   puts [format "FLOORPLAN: %s %s at (%.3f, %.3f), on rows %s, on sites %s, on the manufacturing grid %s" \
     $name [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] \
     [expr {$rows_ok ? "yes" : "no"}] [expr {$sites_ok ? "yes" : "no"}] [expr {$grid_ok ? "yes" : "no"}]]
-  puts [format "FLOORPLAN: %s has %d of %d pins centred on a track and %d half a pitch off" \
-    $name $centred $pin_count $halfway]
+  puts [format "FLOORPLAN: %s has %d of %d pins centred on a track and %d reached from the platform's tracks" \
+    $name $centred $pin_count $reachable]
+  if {$reachable != $pin_count} {
+    error "FLOORPLAN: [expr {$pin_count - $reachable}] pins of $name lie where no track reaches them"
+  }
   dict for {layer offsets} $off {
     lassign [track_grid $layer y] origin step
     set distances [lmap offset $offsets {expr {min($offset, $step - $offset)}}]
     puts [format "FLOORPLAN: %s has %d %s pins off track by %.3f to %.3f um" $name [llength $offsets] $layer \
       [microns [tcl::mathfunc::min {*}$distances]] [microns [tcl::mathfunc::max {*}$distances]]]
-    foreach offset [lsort -unique -integer $offsets] {
-      dict set extra_tracks $layer $offset 1
-    }
-  }
-}
-
-# SECOND TRACKS
-# A mirrored engine cannot have both its M4 and its M6 side pins on the platform's tracks.
-# The M6 tracks lie 4 nm past the M4 ones modulo their common 16 nm, as the engine's pins do,
-# and mirroring turns the pins' 4 nm into 12. The off-track pins have no access point, because
-# the obstruction shuts them in, so the trial adds a set of tracks through them. A chip with
-# a mirrored engine needs the same tracks.
-dict for {layer offsets} $extra_tracks {
-  set grid [$block findTrackGrid [$tech findLayer $layer]]
-  lassign [$grid getGridPatternY 0] y_origin y_count y_step
-  foreach offset [dict keys $offsets] {
-    set origin [expr {$y_origin + $offset}]
-    $grid addGridPatternY $origin [expr {($die_height - $origin) / $y_step + 1}] $y_step
-    puts [format "FLOORPLAN: second set of %s tracks from %.3f um, through the off-track pins" \
-      $layer [microns $origin]]
   }
 }
 

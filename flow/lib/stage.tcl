@@ -134,7 +134,7 @@ proc move_input_cells_to_pins {} {
       continue
     }
     set inst [[lindex $loads 0] getInst]
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
       continue
     }
     lassign [$bterm getFirstPinLocation] found pin_x pin_y

@@ -332,6 +332,7 @@ dict for {id entry} $placed {
     $inst setPlacementStatus LOCKED
   }
 }
+move_input_cells_to_pins
 detailed_placement
 dict for {id entry} $placed {
   [lindex $entry 0] setPlacementStatus PLACED

@@ -76,7 +76,9 @@ foreach {low high width pitch} $m8_ranges {
   puts [format "PDN: M8 straps %.1f um wide every %.1f um from %.1f to %.1f um (%d sets)" \
     $width $pitch $low $high $count]
 }
-add_pdn_stripe -grid core_grid -layer M9 -width 2.0 -pitch 10.8 -offset 2.7
+# The M9 straps are the block's supply pins and run to the die's north and south edges, where
+# the chip's own M9 straps meet them end to end. The abstract covers M9 over the whole block.
+add_pdn_stripe -grid core_grid -layer M9 -width 2.0 -pitch 10.8 -offset 2.7 -extend_to_boundary
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
