@@ -102,8 +102,7 @@ def main():
     check = db.Layout()
     check.read(arguments.output)
     pairs = sorted((info.layer, info.datatype) for info in check.layer_infos())
-    lines = ["gds %s" % arguments.output,
-             "top cells %s" % " ".join(cell.name for cell in check.top_cells()),
+    lines = ["top cells %s" % " ".join(cell.name for cell in check.top_cells()),
              "cells %d" % check.cells(),
              "extent %s um" % check.top_cell().dbbox()] + lines + \
             ["layers %d: %s" % (len(pairs), " ".join("%d/%d" % pair for pair in pairs))]
