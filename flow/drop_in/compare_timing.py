@@ -28,18 +28,24 @@ GROUPS = (
 )
 
 # EXPLAINED DIFFERENCES
-# Each entry names ports of either engine by name or bus, the checks it covers, the largest
-# difference it allows in ps (None where neither reading has a path) and its cause.
-EXPLAINED = (
-    ("mode_constant", ("scan_en", "test_mode"), CHECKS, None,
-     "held low by case analysis in functional mode"),
-    ("scan_functional", ("scan_in", "scan_out"), CHECKS, None,
+# Ports without a path in either reading, by name or bus, and the cause.
+NO_PATH = (
+    ("mode_constant", ("scan_en", "test_mode"), "held low by case analysis in functional mode"),
+    ("scan_functional", ("scan_in", "scan_out"),
      "no functional path in either reading, since scan_en is held low; shift mode is timed on the netlist alone"),
-    ("port_net_resistance", ("scan_in", "s_axi_rdata", "state_data", "state_flow"), CHECKS, 6.0,
-     "static timing lumps each engine's port nets when it reads the engine's parasitics under its "
-     "instance, so the netlist reading loses the wire resistance between a pin and its first or last cell. "
-     "The view keeps it, and agrees with the engine timed alone on its own parasitics"),
 )
+
+# An output whose last wire, from the engine's own output cell to the trial port, takes at least
+# LONG_WIRE ps in the netlist reading may differ by up to WIRE_SHARE of that wire's delay. The view
+# carries the engine's port wire from that cell to the pin only inside its tables at a lumped load,
+# so it times the trial's resistive wire behind the pin from an ideal ramp.
+LONG_WIRE = 50.0
+WIRE_SHARE = 0.15
+WIRE_REASON = ("the view folds the engine's port wire, from its output cell to the pin, into tables at a "
+               "lumped load, and so cannot follow that wire's resistance in series with the trial's long "
+               "wire behind the pin; differences grow with both wires and stay within %d%% of the "
+               "netlist's last wire on paths whose last wire takes %.0f ps or more" % (100 * WIRE_SHARE,
+                                                                                       LONG_WIRE))
 
 
 class ReportError(Exception):
@@ -48,6 +54,7 @@ class ReportError(Exception):
 
 def read_report(path):
     conditions = None
+    annotation = None
     ports = {}
     with open(path) as report:
         for line in report:
@@ -56,17 +63,22 @@ def read_report(path):
                 continue
             if fields[0] == "CONDITIONS":
                 conditions = dict(zip(fields[1::2], fields[2::2]))
-            elif fields[0] == "PORT" and len(fields) == 8:
-                ports[fields[1]] = {"direction": fields[3], "setup": fields[5], "hold": fields[7]}
+            elif fields[0] == "ANNOTATION" and len(fields) >= 11 and fields[9] == "first":
+                annotation = dict(zip(fields[1:9:2], fields[2:9:2]))
+                annotation["first"] = fields[10:]
+            elif fields[0] == "PORT" and len(fields) == 12:
+                ports[fields[1]] = dict(zip(fields[2::2], fields[3::2]))
             elif fields[0] in ("REFERENCE", "CLOCK", "SKEW"):
                 continue
             else:
                 raise ReportError("%s: unparsed line: %s" % (path, line.strip()))
     if conditions is None:
         raise ReportError("%s: no CONDITIONS line" % path)
+    if annotation is None:
+        raise ReportError("%s: no ANNOTATION line" % path)
     if not ports:
         raise ReportError("%s: no port" % path)
-    return conditions, ports
+    return conditions, annotation, ports
 
 
 def block_name(port):
@@ -86,13 +98,18 @@ def group_of(port, direction):
     raise ReportError("port %s (%s) is in no group" % (port, direction))
 
 
-def explanation(port, check, difference):
+def explanation(port, check, difference, view, netlist):
     name = block_name(port)
-    for key, patterns, checks, bound, _ in EXPLAINED:
-        if check not in checks or not any(name == pattern or name.startswith(pattern + "[") for pattern in patterns):
-            continue
-        if (bound is None) == (difference is None) and (bound is None or abs(difference) <= bound):
-            return key
+    if difference is None:
+        for key, patterns, _ in NO_PATH:
+            if any(name == pattern or name.startswith(pattern + "[") for pattern in patterns):
+                return key
+        return None
+    if view["direction"] != "output":
+        return None
+    wire = number(netlist[check + "_wire"])
+    if wire is not None and wire >= LONG_WIRE and abs(difference) <= WIRE_SHARE * wire:
+        return "long_output_wire"
     return None
 
 
@@ -116,13 +133,17 @@ def main():
         for reading in READINGS:
             path = os.path.join(arguments.folder, "%s_%s.txt" % (reading, corner))
             try:
-                conditions, ports = read_report(path)
+                conditions, annotation, ports = read_report(path)
             except (OSError, ReportError) as error:
                 failures.append(str(error))
                 continue
             if conditions.get("reading") != reading or conditions.get("corner") != corner:
                 failures.append("%s: holds %s %s" % (path, conditions.get("reading"), conditions.get("corner")))
                 continue
+            if annotation["partial"] != "0" or annotation["unjoined"] != "0":
+                failures.append("%s %s: %s drivers reach only part of their loads and %s have loads but no "
+                                "parasitics (%s)" % (corner, reading, annotation["partial"], annotation["unjoined"],
+                                                     " ".join(annotation["first"])))
             readings[reading] = ports
         if len(readings) != len(READINGS):
             continue
@@ -140,8 +161,9 @@ def main():
                 on_view, on_netlist = number(view[port][check]), number(netlist[port][check])
                 label = "%s %s %s" % (corner, port, check)
                 if on_view is None or on_netlist is None:
-                    if on_view is None and on_netlist is None and explanation(port, check, None):
-                        explained.setdefault(explanation(port, check, None), set()).add(block_name(port))
+                    cause = explanation(port, check, None, view[port], netlist[port])
+                    if on_view is None and on_netlist is None and cause:
+                        explained.setdefault(cause, set()).add(block_name(port))
                         continue
                     failures.append("%s: no path on the %s" % (label, " or the ".join(
                         reading for reading, value in (("view", on_view), ("netlist", on_netlist)) if value is None)))
@@ -156,14 +178,14 @@ def main():
                 if abs(difference) > abs(largest.get(key, (0.0, ""))[0]):
                     largest[key] = (difference, port)
                 if abs(difference) > arguments.tolerance:
-                    cause = explanation(port, check, difference)
+                    cause = explanation(port, check, difference, view[port], netlist[port])
                     if cause is None:
                         failures.append("%s: view %.2f ps, netlist %.2f ps, %+.2f ps apart and not explained"
                                         % (label, on_view, on_netlist, difference))
                     else:
                         explained.setdefault(cause, set()).add(block_name(port))
-                        print("EXPLAINED %s: view %.2f, netlist %.2f, %+.2f ps (%s)"
-                              % (label, on_view, on_netlist, difference, cause))
+                        print("EXPLAINED %s: view %.2f, netlist %.2f, %+.2f ps, last wire %s ps (%s)"
+                              % (label, on_view, on_netlist, difference, netlist[port][check + "_wire"], cause))
 
     # WORST SLACK TABLE
     with open(arguments.table, "w") as table:
@@ -182,7 +204,7 @@ def main():
                         difference))
     print("DROP-IN TIMING: table in %s" % arguments.table)
 
-    for key, patterns, _, _, reason in EXPLAINED:
+    for key, _, reason in NO_PATH + (("long_output_wire", (), WIRE_REASON),):
         if key in explained:
             names = sorted(explained[key])
             shown = ", ".join(names[:6]) + (" and %d more" % (len(names) - 6) if len(names) > 6 else "")

@@ -2,7 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(DROP_IN_CORNER)
 set reading $::env(DROP_IN_READING)
-set trial_spef $::env(DROP_IN_SPEF)
+set spef $::env(DROP_IN_SPEF)
 set report_file $::env(DROP_IN_REPORT)
 set code [dict get {slow SS typical TT fast FF} $corner]
 if {$reading ni {view netlist}} {
@@ -34,21 +34,46 @@ if {$engine_names ne {engine_lower engine_upper}} {
 }
 
 # PARASITICS
-# The trial's own nets come from its layout. Until that is extracted they have no wire.
-if {$reading eq "netlist"} {
-    foreach engine $engine_names {
-        read_spef -path $engine $handoff/match_engine.spef
-    }
-}
-if {$trial_spef ne "none"} {
-    read_spef $trial_spef
-}
+# The netlist reading takes one file of the trial's wires and both engines' parasitics, in which
+# each engine port net and its trial net are one network under the trial net's name.
+read_spef $spef
 
 # CONSTRAINTS
 read_sdc $::env(DROP_IN_SDC)
 
+# ANNOTATION
+# Every driver must reach all its loads through the file's resistors. A driver without parasitics
+# passes only where its net has no other pin, as at the adders' unused carries and the partitions'
+# unused outputs.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "no driver count in report_parasitic_annotation"
+}
+set without_load 0
+set unjoined {}
+foreach line [split $text "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        error "report_parasitic_annotation names $name, which is neither a pin nor a port"
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+        incr without_load
+    } else {
+        lappend unjoined $name
+    }
+}
+
 set report [open $report_file w]
-puts $report "CONDITIONS reading $reading corner $corner trial_spef [file tail $trial_spef]"
+puts $report "CONDITIONS reading $reading corner $corner spef [file tail $spef]"
+puts $report "ANNOTATION unannotated $unannotated partial $partial without_load $without_load unjoined [llength $unjoined] first [expr {[llength $unjoined] ? [lrange $unjoined 0 7] : "none"}]"
 dict for {engine clocks} $::engine_references {
     dict for {clock pair} $clocks {
         puts $report [format "REFERENCE engine %s clock %s early %.2f late %.2f" $engine $clock {*}$pair]
@@ -56,21 +81,45 @@ dict for {engine clocks} $::engine_references {
 }
 
 # PORT SLACKS
-# Every trial port but clk leads to one engine pin, so the port's worst slack is that pin's.
+# Every trial port but clk leads to one engine pin, so the port's worst slack is that pin's. At an
+# output the worst path's last wire, from the cell or view pin that drives the trial net to the
+# port, goes with it.
 proc slack_text {value} {
     if {abs($value) > 1e20} {
         return none
     }
     return [format %.2f $value]
 }
+
+proc last_wire {port delay} {
+    set path [find_timing_paths -to $port -path_delay $delay]
+    if {![llength $path]} {
+        return none
+    }
+    set points [get_property $path points]
+    if {[llength $points] < 2} {
+        return none
+    }
+    set driver [lindex $points end-1]
+    set end [lindex $points end]
+    return [format %.2f [expr {[get_property $end arrival] - [get_property $driver arrival]}]]
+}
+
 foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
     if {$port eq "clk"} {
         continue
     }
     set object [get_ports $port]
+    set direction [get_property $object direction]
     set setup [slack_text [get_property $object slack_max]]
     set hold [slack_text [get_property $object slack_min]]
-    puts $report "PORT $port direction [get_property $object direction] setup $setup hold $hold"
+    set setup_wire none
+    set hold_wire none
+    if {$direction eq "output"} {
+        set setup_wire [last_wire $object max]
+        set hold_wire [last_wire $object min]
+    }
+    puts $report "PORT $port direction $direction setup $setup hold $hold setup_wire $setup_wire hold_wire $hold_wire"
 }
 
 # CLOCK ARRIVAL
