@@ -27,6 +27,10 @@ set_case_analysis 0 [get_ports {*_scan_en *_test_mode}]
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# One root driver feeds both engines' clk pins. It is a BUFx4 against the BUFx2 of the block's own
+# constraints, so that each engine's clk pin sees about the slew that the block was closed at.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+
 source [file join [file dirname [info script]] clock_reference.tcl]
 
 foreach engine {upper lower} {
