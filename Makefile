@@ -91,7 +91,7 @@ partition-eco: $(PARTITION_DIR)/6_eco.odb
 # GDS
 # The ECO round is the partition's last stage, so the GDS, the views and the hand-off follow it.
 $(PARTITION_DIR)/6_final.key: $(PARTITION_DIR)/6_eco.key FORCE
-	@scripts/stage_key.sh $@ $(PARTITION_DIR)/6_eco.key scripts/make_gds.sh -- "$(TOOL_VERSIONS)"
+	@scripts/stage_key.sh $@ $(PARTITION_DIR)/6_eco.key scripts/make_gds.sh scripts/merge_block_gds.py -- "$(TOOL_VERSIONS)"
 
 $(PARTITION_DIR)/6_final.gds: $(PARTITION_DIR)/6_final.key $(PARTITION_DIR)/6_eco.odb
 	scripts/make_gds.sh $(PLATFORM_DIR) $(PARTITION) $(PARTITION_DIR)/6_eco.def $(@:.gds=.partial.gds) \

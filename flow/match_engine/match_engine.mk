@@ -163,7 +163,7 @@ top-picture: runs/$(TOP)_placed.png runs/$(TOP)_routed.png
 PARTITION_GDS := $(PARTITION_DIR)/6_final.gds
 
 $(TOP_DIR)/6_final.key: FORCE
-	@scripts/stage_key.sh $@ $(TOP_DIR)/6_eco.key scripts/make_gds.sh $(PARTITION_GDS) $(PARTITION_LEF) \
+	@scripts/stage_key.sh $@ $(TOP_DIR)/6_eco.key scripts/make_gds.sh scripts/merge_block_gds.py $(PARTITION_GDS) $(PARTITION_LEF) \
 	  -- "$(TOOL_VERSIONS)"
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.key $(TOP_DIR)/6_eco.odb $(PARTITION_GDS)
