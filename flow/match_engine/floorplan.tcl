@@ -329,12 +329,11 @@ proc ports_in_order {prefix fields} {
 
 # Segment and return pins alternate north and south of the middle channel, in the order of
 # the partition's own chain pins, so that each bit lies level with the pins it feeds.
-# A chip that mirrors the engine about x can put only one of the two side layers on its tracks,
-# as the top does with its bottom row. The M4 pins are 1.5 tracks tall, so that a wire on the
-# chip's own M4 tracks still lands wholly on each pin when its M6 pins are the ones on track.
-set m4_side_pin {0.084 0.072}
+# Every side pin is on M4. A chip that mirrors the engine about x can put only one of M4 and M6
+# on its tracks, as the top does with its bottom row, and the obstruction leaves an off-track pin
+# no access.
 proc place_side_pins {pins x low high} {
-  global top_y bottom_y partition_height m4_side_pin
+  global top_y bottom_y partition_height
   set count [expr {([llength $pins] + 1) / 2}]
   set pitch [expr {($high - $low) / max(1, $count - 1)}]
   set index 0
@@ -345,11 +344,7 @@ proc place_side_pins {pins x low high} {
     } else {
       set y [expr {$bottom_y + $partition_height - $offset}]
     }
-    if {($index / 2) % 2} {
-      place_pin -pin_name $pin -layer M6 -location [list $x $y] -force_to_die_boundary
-    } else {
-      place_pin -pin_name $pin -layer M4 -location [list $x $y] -pin_size $m4_side_pin -force_to_die_boundary
-    }
+    place_pin -pin_name $pin -layer M4 -location [list $x $y] -force_to_die_boundary
     incr index
   }
   return [llength $pins]
