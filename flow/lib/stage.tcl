@@ -114,26 +114,27 @@ proc report_read_path {name} {
     -endpoint_path_count 1 -format end -digits 1 >> $file
 }
 
-# INPUT CELLS AT THEIR PINS
-# The first cell behind each input port is moved to its pin, for the next legalization to settle.
-# Placed where its load pulls it, up to 21 ps of port wire lay ahead of it, and the timing view
-# then read setup at those inputs up to 2 ps early, because the view's tables follow the input
-# slew only up to the first cell and so miss the slew that the wire adds. Only cells with the
-# status PLACED move, so a locked round leaves the others where they are.
-proc move_input_cells_to_pins {} {
+# PORT CELLS AT THEIR PINS
+# The first cell behind each input port, and at the top the last cell ahead of each output, is
+# moved to its pin for the next legalization to settle. Placed where its logic pulls it, up to
+# 21 ps of port wire lay between it and the pin, and a timing view cannot follow that wire: the
+# partition's view read setup at its inputs up to 2 ps early at 20 ps of slew, and the top's
+# view read its AXI4-Lite outputs up to 27 ps early on a chip wire of 85 fF. Only cells with
+# the status PLACED move, so a locked round leaves the others where they are.
+proc move_port_cells_to_pins {directions} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set moved 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$bterm getIoType] ni $directions || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} {
+    set cells [$net getITerms]
+    if {[llength $cells] != 1} {
       continue
     }
-    set inst [[lindex $loads 0] getInst]
+    set inst [[lindex $cells 0] getInst]
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
       continue
     }
@@ -147,5 +148,5 @@ proc move_input_cells_to_pins {} {
     $inst setLocation $x $y
     incr moved
   }
-  puts "PORT CELLS: $moved input cells moved to their pins"
+  puts "PORT CELLS: $moved cells moved to their pins ([join $directions { and }])"
 }

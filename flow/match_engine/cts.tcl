@@ -376,7 +376,7 @@ repair_timing -setup
 with_delay_cells {
   repair_timing -hold
 }
-move_input_cells_to_pins
+move_port_cells_to_pins {INPUT OUTPUT}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -332,7 +332,7 @@ dict for {id entry} $placed {
     $inst setPlacementStatus LOCKED
   }
 }
-move_input_cells_to_pins
+move_port_cells_to_pins {INPUT OUTPUT}
 detailed_placement
 dict for {id entry} $placed {
   [lindex $entry 0] setPlacementStatus PLACED

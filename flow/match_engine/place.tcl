@@ -172,7 +172,7 @@ global_placement -timing_driven -density $density -skip_initial_place -keep_resi
 foreach cell [concat $clock_cells $sampler_cells] {
   [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
 }
-move_input_cells_to_pins
+move_port_cells_to_pins {INPUT OUTPUT}
 detailed_placement
 estimate_parasitics -placement
 

@@ -18,7 +18,7 @@ repair_timing -setup
 with_delay_cells {
   repair_timing -hold -hold_margin 3
 }
-move_input_cells_to_pins
+move_port_cells_to_pins {INPUT OUTPUT}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

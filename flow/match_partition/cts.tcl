@@ -185,7 +185,7 @@ set_dont_use $dont_use_cells
 # slew against the 320 ps limit at the slow corner, so slews are mended with 10% in hand.
 repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap
-move_input_cells_to_pins
+move_port_cells_to_pins INPUT
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -27,7 +27,7 @@ repair_timing -skip_pin_swap -setup_margin 5 -hold_margin 2
 dict for {id inst} $placed {
   $inst setPlacementStatus LOCKED
 }
-move_input_cells_to_pins
+move_port_cells_to_pins INPUT
 detailed_placement
 dict for {id inst} $placed {
   $inst setPlacementStatus PLACED

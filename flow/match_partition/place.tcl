@@ -23,7 +23,7 @@ buffer_ports -inputs -outputs
 # The placer changes no cells. Its own repair passes ran while the cells were still spreading
 # and left 4,230 buffers, where the repairs below buffer the placed nets with about 2,800.
 global_placement -timing_driven -density $density -skip_initial_place -keep_resize_below_overflow 0
-move_input_cells_to_pins
+move_port_cells_to_pins INPUT
 detailed_placement
 estimate_parasitics -placement
 

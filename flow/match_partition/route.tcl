@@ -17,7 +17,7 @@ refeed_early_macros
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 repair_design -slew_margin 10
-move_input_cells_to_pins
+move_port_cells_to_pins INPUT
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
