@@ -184,14 +184,14 @@ checks-bad-flow-reports:
 # SIGN-OFF
 # Every level is built to GDS, the partition through its ECO, and the command runs whole on the
 # partition and then on the top. The top is built in a make of its own, which then finds the
-# partition's final views. The project's own checks and the hand-off follow, and every step runs
-# even after one fails. Each run records its figures in runs/signoff.csv. The release is the same
+# partition's final views. The project's own checks, the hand-off and the drop-in trial follow,
+# and every step runs even after one fails. Each run records its figures in runs/signoff.csv. The release is the same
 # build with the release bars (make release), which compares its figures with the committed record
 # and so cannot write it.
 signoff:
 	$(MAKE) signoff-partition-levels
 	$(MAKE) signoff-top-levels TOP_PARTITION_VIEWS=final
-	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks handoff TOP_PARTITION_VIEWS=final
+	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks handoff drop-in TOP_PARTITION_VIEWS=final
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

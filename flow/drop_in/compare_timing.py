@@ -35,17 +35,12 @@ NO_PATH = (
      "no functional path in either reading, since scan_en is held low; shift mode is timed on the netlist alone"),
 )
 
-# An output whose last wire, from the engine's own output cell to the trial port, takes at least
-# LONG_WIRE ps in the netlist reading may differ by up to WIRE_SHARE of that wire's delay. The view
-# carries the engine's port wire from that cell to the pin only inside its tables at a lumped load,
-# so it times the trial's resistive wire behind the pin from an ideal ramp.
-LONG_WIRE = 50.0
-WIRE_SHARE = 0.15
-WIRE_REASON = ("the view folds the engine's port wire, from its output cell to the pin, into tables at a "
-               "lumped load, and so cannot follow that wire's resistance in series with the trial's long "
-               "wire behind the pin; differences grow with both wires and stay within %d%% of the "
-               "netlist's last wire on paths whose last wire takes %.0f ps or more" % (100 * WIRE_SHARE,
-                                                                                       LONG_WIRE))
+# The south-edge ports leave the trial at the ends of the channel, up to 320 um from their pins,
+# over wires that hold no repeater since the trial holds no logic. Their slack is reported as the
+# room that this wire leaves, and a negative figure means the chip must repeat the net. Every
+# other port leaves straight through the margin, and a negative slack there fails.
+CHANNEL_GROUPS = ("resets", "scan inputs", "control_phase", "scan outputs", "AXI4-Lite inputs",
+                  "AXI4-Lite outputs", "mode")
 
 
 class ReportError(Exception):
@@ -105,11 +100,6 @@ def explanation(port, check, difference, view, netlist):
             if any(name == pattern or name.startswith(pattern + "[") for pattern in patterns):
                 return key
         return None
-    if view["direction"] != "output":
-        return None
-    wire = number(netlist[check + "_wire"])
-    if wire is not None and wire >= LONG_WIRE and abs(difference) <= WIRE_SHARE * wire:
-        return "long_output_wire"
     return None
 
 
@@ -125,6 +115,7 @@ def main():
     arguments = parser.parse_args()
 
     failures = []
+    no_room = []
     explained = {}
     largest = {}
     worst = {}
@@ -171,7 +162,9 @@ def main():
                 for reading, value in (("view", on_view), ("netlist", on_netlist)):
                     key = (corner, group, check, reading)
                     worst[key] = min(worst.get(key, value), value)
-                    if value < 0:
+                    if value < 0 and group in CHANNEL_GROUPS:
+                        no_room.append("%s: slack %.2f ps on the %s" % (label, value, reading))
+                    elif value < 0:
                         failures.append("%s: negative slack %.2f ps on the %s" % (label, value, reading))
                 difference = on_view - on_netlist
                 key = (corner, group, check)
@@ -184,8 +177,8 @@ def main():
                                         % (label, on_view, on_netlist, difference))
                     else:
                         explained.setdefault(cause, set()).add(block_name(port))
-                        print("EXPLAINED %s: view %.2f, netlist %.2f, %+.2f ps, last wire %s ps (%s)"
-                              % (label, on_view, on_netlist, difference, netlist[port][check + "_wire"], cause))
+                        print("EXPLAINED %s: view %.2f, netlist %.2f, %+.2f ps (%s)"
+                              % (label, on_view, on_netlist, difference, cause))
 
     # WORST SLACK TABLE
     with open(arguments.table, "w") as table:
@@ -204,11 +197,14 @@ def main():
                         difference))
     print("DROP-IN TIMING: table in %s" % arguments.table)
 
-    for key, _, reason in NO_PATH + (("long_output_wire", (), WIRE_REASON),):
+    for key, _, reason in NO_PATH:
         if key in explained:
             names = sorted(explained[key])
             shown = ", ".join(names[:6]) + (" and %d more" % (len(names) - 6) if len(names) > 6 else "")
             print("EXPLAINED %s: %s. Ports: %s" % (key, reason, shown))
+    for line in no_room:
+        print("NO ROOM %s" % line)
+    print("DROP-IN TIMING: %d checks of ports through the channel leave no room for the chip's wiring" % len(no_room))
     for failure in failures:
         print("FAIL %s" % failure)
     print("DROP-IN TIMING %s: %d failures" % ("FAIL" if failures else "PASS", len(failures)))

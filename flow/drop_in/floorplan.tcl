@@ -175,33 +175,33 @@ set west_margin [expr {int(ceil($side_margin_least * $dbu / $x_step)) * $x_step}
 
 # PLACEMENT SEARCH
 # The lower engine is mirrored about x, so its side pins keep their offsets from its top edge.
-# Its M4 and M6 side pins cannot all be centred on the platform's tracks at once, because the
-# M6 tracks lie 4 nm past the M4 ones modulo their common 16 nm, as the engine's pins do, and
-# mirroring turns the pins' 4 nm into 12. Its origin is the highest row that keeps the channel at
-# its least width and lets a wire on the nearest track land wholly on every pin, with the most
-# pins centred. The obstruction shuts each pin in, so a pin that no track reaches has no access.
-set upper_y [expr {int(ceil(($supply_margin_least + [microns $engine_height] + $channel_least) * $dbu / $y_step)) * $y_step}]
+# Its origin is the highest row that keeps the channel at its least width and lets a wire on
+# the nearest track land wholly on every pin, with the most pins centred, and the upper engine
+# moves up a step at a time until one does. The obstruction shuts each pin in, so a pin that no
+# track reaches has no access: with M4 and M6 side pins no row served, since the M6 tracks lie
+# 4 nm past the M4 ones modulo their common 16 nm and mirroring turns that into 12.
 set pin_count [llength $engine_pins]
 set best {}
-for {set row [expr {($upper_y - $engine_height) / $row_height}]} {$row > 0} {incr row -1} {
-  set lower_y [expr {$row * $row_height}]
-  if {$upper_y - $lower_y - $engine_height < $channel_least * $dbu} {
-    continue
-  }
-  if {$lower_y < $supply_margin_least * $dbu} {
-    break
-  }
-  lassign [track_counts $west_margin $lower_y MX] centred reachable
-  if {$reachable == $pin_count && ($best eq "" || $centred > [lindex $best 1])} {
-    set best [list $lower_y $centred]
-  }
-  if {$upper_y - $lower_y - $engine_height > ($channel_least + [microns $y_step]) * $dbu} {
-    break
+set least_upper [expr {int(ceil(($supply_margin_least + [microns $engine_height] + $channel_least) * $dbu / $y_step)) * $y_step}]
+for {set upper_y $least_upper} {$best eq "" && $upper_y < $least_upper + 4 * $y_step} {incr upper_y $y_step} {
+  for {set row [expr {($upper_y - $engine_height) / $row_height}]} {$row > 0} {incr row -1} {
+    set lower_y [expr {$row * $row_height}]
+    if {$upper_y - $lower_y - $engine_height < $channel_least * $dbu} {
+      continue
+    }
+    if {$lower_y < $supply_margin_least * $dbu} {
+      break
+    }
+    lassign [track_counts $west_margin $lower_y MX] centred reachable
+    if {$reachable == $pin_count && ($best eq "" || $centred > [lindex $best 1])} {
+      set best [list $lower_y $centred $upper_y]
+    }
   }
 }
 if {$best eq ""} {
   error "FLOORPLAN: no row lets the platform's tracks reach every pin of the mirrored engine"
 }
+set upper_y [lindex $best 2]
 set lower_y [lindex $best 0]
 set channel [expr {$upper_y - $lower_y - $engine_height}]
 set north_margin [expr {int(ceil($supply_margin_least * $dbu / $row_height)) * $row_height}]

@@ -1,21 +1,11 @@
-# LOCATIONS
-HANDOFF_DIR ?= build/handoff
-PLATFORM_DIR ?= $(CURDIR)/build/platform/asap7
-DROP_IN_DIR ?= build/drop_in
-DROP_IN_ENGINE := $(HANDOFF_DIR)/match_engine
-DROP_IN_BAD_DIR := $(DROP_IN_DIR)/bad
-DROP_IN_CELL_GDS = $(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds))
-DROP_IN_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
-DROP_IN_LAYER_PROPERTIES = $(PLATFORM_DIR)/KLayout/asap7.lyp
-
-# ENGINE PLACEMENT
-# The trial's DEF places the engines once the layout stage has written it. Until then the
-# engines stand at these lower-left corners in um, on the 0.27 um row grid.
-DROP_IN_PLACEMENT_DEF ?=
-DROP_IN_LOWER_PLACE ?= 10.8 10.8 MX
-DROP_IN_UPPER_PLACE ?= 10.8 353.43 R0
-DROP_IN_PLACEMENT = $(if $(DROP_IN_PLACEMENT_DEF),--def $(DROP_IN_PLACEMENT_DEF), \
-  --place engine_lower $(DROP_IN_LOWER_PLACE) --place engine_upper $(DROP_IN_UPPER_PLACE))
+# GDS MERGE AND CHECK
+# The engines stand where the trial's layout placed them.
+DROP_IN_ENGINE := $(DROP_IN_HANDOFF)
+DROP_IN_CELL_GDS = $(sort $(wildcard $(DROP_IN_PLATFORM)/gds/*.gds))
+DROP_IN_TECHNOLOGY = $(DROP_IN_PLATFORM)/KLayout/asap7.lyt
+DROP_IN_LAYER_PROPERTIES = $(DROP_IN_PLATFORM)/KLayout/asap7.lyp
+DROP_IN_PLACEMENT_DEF := $(DROP_IN_DIR)/3_power.def
+DROP_IN_PLACEMENT = --def $(DROP_IN_PLACEMENT_DEF)
 
 DROP_IN_GDS_CHECK = flow/drop_in/check_gds.py --library $(DROP_IN_CELL_GDS) \
   --technology $(DROP_IN_TECHNOLOGY) --layer-properties $(DROP_IN_LAYER_PROPERTIES)
@@ -45,7 +35,7 @@ $(DROP_IN_DIR)/drop_in_trial.gds: $(DROP_IN_ENGINE)/match_engine.gds $(DROP_IN_P
 drop-in-gds: $(DROP_IN_DIR)/drop_in_trial.gds $(DROP_IN_DIR)/gds_check.txt
 
 # BAD INPUTS
-drop-in-bad-gds-cells: $(DROP_IN_ENGINE)/match_engine.gds
+drop-in-bad-gds-cells: $(DROP_IN_ENGINE)/match_engine.gds $(DROP_IN_PLACEMENT_DEF)
 	tests/cases/drop_in/make_bad_input.py cells $(DROP_IN_ENGINE) $(DROP_IN_BAD_DIR)/cells
 	! $(DROP_IN_GDS_CHECK) $(DROP_IN_BAD_DIR)/cells/match_engine.gds $(DROP_IN_ENGINE)/match_engine.lef match_engine \
 	  --report $(DROP_IN_BAD_DIR)/cells/gds_check.txt > /dev/null

@@ -54,6 +54,8 @@ $(DROP_IN_DIR)/3_power.odb: $(DROP_IN_DIR)/2_route.odb $(DROP_IN_FLOW)/power.tcl
 	env $(call drop_in_env,$(DROP_IN_DIR),$(DROP_IN_LEF)) $(LAYOUT_RUN) -log $(DROP_IN_LOG_DIR)/3_power.log \
 	  $(DROP_IN_FLOW)/power.tcl > /dev/null || { tail -20 $(DROP_IN_LOG_DIR)/3_power.log; exit 1; }
 
+$(DROP_IN_DIR)/3_power.def: $(DROP_IN_DIR)/3_power.odb
+
 drop-in-power: $(DROP_IN_DIR)/3_power.odb
 
 # The power check reads the database: every supply pin shape of each engine overlapped by metal

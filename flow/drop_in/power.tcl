@@ -39,7 +39,8 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  dict set straps $net_name [lsort -integer -index 0 $spans]
+  # A strap's pin holds its whole length and a short piece at each end of the outline.
+  dict set straps $net_name [lsort -unique -integer -index 0 $spans]
 }
 set engine_x [lindex [[lindex $engines 0] getLocation] 0]
 lassign [lindex [dict get $straps VSS] 0] vss_low vss_high
