@@ -88,19 +88,26 @@ proc mean {values} {
 }
 
 # {early late} reference of the engine's port budgets: the mean over its registers in the netlist
-# reading, and on the view the arrival at its clk pin plus the hand-off's mean at the pin's slew,
-# with the session's derates.
+# reading, and on the view the arrival at its clk pin plus the hand-off's mean at the pin's slew.
+# It is read without derates and taken midway between early and late, as the block's own
+# constraints take it. The budgets lie outside the block, so the chip's own variation lies within
+# them, and the derates stay on the engine's paths and the trial's root alone.
 proc engine_reference {engine clock early_derate late_derate} {
+    unset_timing_derate
     if {[get_property [get_cells engine_$engine] is_hierarchical]} {
         set arrivals [register_arrivals $engine $clock]
-        set reference [list [mean [lmap pair $arrivals {lindex $pair 0}]] [mean [lmap pair $arrivals {lindex $pair 1}]]]
+        set early [mean [lmap pair $arrivals {lindex $pair 0}]]
+        set late [mean [lmap pair $arrivals {lindex $pair 1}]]
     } else {
         set pin [get_pins engine_$engine/clk]
-        lassign [required_arrival $pin core_clk] early late
-        set early_inside [handoff_mean $clock early [get_property $pin slew_min_rise]]
-        set late_inside [handoff_mean $clock late [get_property $pin slew_max_rise]]
-        set reference [list [expr {$early + $early_derate * $early_inside}] [expr {$late + $late_derate * $late_inside}]]
+        lassign [required_arrival $pin core_clk] pin_early pin_late
+        set early [expr {$pin_early + [handoff_mean $clock early [get_property $pin slew_min_rise]]}]
+        set late [expr {$pin_late + [handoff_mean $clock late [get_property $pin slew_max_rise]]}]
     }
+    set_timing_derate -early $early_derate
+    set_timing_derate -late $late_derate
+    set middle [expr {($early + $late) / 2}]
+    set reference [list $middle $middle]
     dict set ::engine_references $engine $clock $reference
     return $reference
 }

@@ -64,9 +64,8 @@ puts [format "POWER: engine straps on %s, %d VDD and %d VSS, %.3f um wide every 
   [microns $strap_pitch] $first_net [microns [expr {$strap_offset - $strap_width / 2}]]]
 
 # GRID
-# M9 straps continue the engines' straps in the margins and the channel, where M8 straps cross
-# them. The engines' abstract covers M8 and M9, so the grid stops at their edges, where the
-# engines' straps run out to meet it end to end.
+# M9 straps continue the engines' own straps, which are their supply pins, and M8 straps cross
+# them in the margins and the channel.
 define_pdn_grid -name trial_grid -voltage_domains CORE -starts_with [expr {$first_net eq "VSS" ? "GROUND" : "POWER"}]
 add_pdn_stripe -grid trial_grid -layer $strap_layer -width [microns $strap_width] \
   -spacing [microns $strap_spacing] -pitch [microns $strap_pitch] -offset [microns $strap_offset]
@@ -94,6 +93,23 @@ foreach {low high} $edges {
 # Via cut pitch that keeps the kit's V8 spacing rule
 add_pdn_connect -grid trial_grid -layers {M8 M9} -cut_pitch 0.114
 pdngen
+
+# STRAPS OVER THE ENGINES
+# The grid generator keeps its straps 2 um clear of any block, so each engine strap gets trial
+# metal over its whole length, on to the outline. The abstract leaves M9 open to the pins, so
+# this metal lies on the pins and nowhere else over the engines.
+set layer [$tech findLayer $strap_layer]
+set joined 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach span [dict get $straps $net_name] {
+    lassign $span low high
+    odb::dbSBox_create $swire $layer [expr {$engine_x + $low}] [$die yMin] [expr {$engine_x + $high}] [$die yMax] STRIPE
+    incr joined
+  }
+}
+puts "POWER: $joined $strap_layer straps laid over the engines' supply pins"
 
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name

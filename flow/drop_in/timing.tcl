@@ -80,6 +80,28 @@ dict for {engine clocks} $::engine_references {
     }
 }
 
+# VIEW LIMITS
+# Engine pins whose slew or load breaks the view's own limits. The trial repeats no net, so such
+# a net is one that the chip must repeat, and the view's tables hold only within those limits.
+set over_limit {}
+if {$reading eq "view"} {
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+    foreach line [split $limits "\n"] {
+        if {[regexp {^(engine_(upper|lower)/\S+)\s.*VIOLATED} $line -> pin]} {
+            dict set over_limit $pin 1
+        }
+    }
+}
+
+proc limit_text {port} {
+    global reading over_limit
+    if {$reading ne "view"} {
+        return none
+    }
+    regexp {^(upper|lower)_(.+)$} $port -> engine name
+    return [expr {[dict exists $over_limit engine_$engine/$name] ? "over" : "within"}]
+}
+
 # PORT SLACKS
 # Every trial port but clk leads to one engine pin, so the port's worst slack is that pin's. At an
 # output the worst path's last wire, from the cell or view pin that drives the trial net to the
@@ -119,7 +141,7 @@ foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
         set setup_wire [last_wire $object max]
         set hold_wire [last_wire $object min]
     }
-    puts $report "PORT $port direction $direction setup $setup hold $hold setup_wire $setup_wire hold_wire $hold_wire"
+    puts $report "PORT $port direction $direction setup $setup hold $hold setup_wire $setup_wire hold_wire $hold_wire limit [limit_text $port]"
 }
 
 # CLOCK ARRIVAL

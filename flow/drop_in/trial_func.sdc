@@ -34,8 +34,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 source [file join [file dirname [info script]] clock_reference.tcl]
 
 foreach engine {upper lower} {
-    # Each budget counts from the engine's mean register arrival, late where it launches and
-    # early where it captures, as the block's reference pin at that register gives it.
+    # Each budget counts from the engine's mean register arrival, where the chip balances it.
     lassign [engine_reference $engine core_clk $early_derate $late_derate] core_early core_late
     lassign [engine_reference $engine control_clk $early_derate $late_derate] control_early control_late
 
