@@ -61,6 +61,21 @@ foreach clock_name $clock_names {
   unset_path_exceptions -from $other_clocks
 }
 
+# ABSTRACT
+# M9 holds nothing but the supply straps, which are the block's supply pins, so the abstract
+# leaves M9 open. Covered, it kept the chip's own M9 straps 2 um clear of the block, and no
+# chip grid could reach the pins.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef.partial
+  set source [open $view_dir/$design.lef.partial]
+  set abstract [read $source]
+  close $source
+  set obstruction_count [regsub {\n    LAYER M9 ;\n     RECT  [0-9. ]+ ;} $abstract {} abstract]
+  if {$obstruction_count != 1} {
+    error "VIEWS: the abstract holds $obstruction_count M9 obstructions, where one was expected"
+  }
+  set output [open $view_dir/$design.lef w]
+  puts -nonewline $output $abstract
+  close $output
+  file delete $view_dir/$design.lef.partial
 }
