@@ -177,6 +177,7 @@ for {set round 0} {$round < 16} {incr round} {
 # The divider takes the clock straight from the pin, some 490 ps before the core registers, so
 # a register that feeds it keeps the lead where its path could not spare it. At the block's
 # mean arrival the reset sample's path missed setup by 8 ps at sign-off.
+set divider_feeds {}
 set divider_cell [get_cells -filter "is_sequential == true" u_clock_divider.*]
 set divider_input [get_pins [get_full_name $divider_cell]/D]
 foreach cell [get_fanin -to $divider_input -flat -only_cells -startpoints_only] {
@@ -189,8 +190,35 @@ foreach cell [get_fanin -to $divider_input -flat -only_cells -startpoints_only] 
   if {$slack < $lead + 30.0} {
     set top_sinks [lreplace $top_sinks $index $index]
     lappend lead_sinks $pin
+    lappend divider_feeds $pin
     puts [format "ECO: %s keeps the lead, %.1f ps of setup into the divider" [get_full_name $cell] $slack]
   }
+}
+
+# A register that keeps the lead for the divider and samples a port must still stand within the
+# port skew of the mean (5% of the period, 34.5 ps). The control reset's sampler led it by 35.2 ps
+# at sign-off, so each such register takes a delay cell in front of its clock pin until it leads
+# the target by 20 ps or less.
+foreach pin $divider_feeds {
+  set cell [get_cells -of_objects $pin]
+  set data_pin [get_pins -quiet [get_full_name $cell]/D]
+  if {![llength $data_pin]} {
+    continue
+  }
+  set from_port 0
+  foreach start [get_fanin -to $data_pin -flat -startpoints_only] {
+    if {[get_property $start is_port]} {
+      set from_port 1
+    }
+  }
+  if {!$from_port} {
+    continue
+  }
+  for {set round 0} {$round < 3 && $target - [mean_arrival [list $pin]] > 20.0} {incr round} {
+    delay_in_front BUFx2_ASAP7_75t_L [list [get_full_name $pin]] eco_clock_port
+  }
+  puts [format "ECO: %s samples a port and leads by %.1f ps after %d delay cells" [get_full_name $cell] \
+    [expr {$target - [mean_arrival [list $pin]]}] $round]
 }
 
 set target [dict get [group_arrivals] partition]
