@@ -195,6 +195,26 @@ foreach cell [get_fanin -to $divider_input -flat -only_cells -startpoints_only] 
   }
 }
 
+# The chip times the block's outputs against the mean arrival over every register, the
+# partitions' included, where flat timing found the reset of the record merge 9.9 ps short into
+# state_valid at SS: its capture reference lies on a partition's branch, so none of the top tree's
+# variation comes back as reconvergence credit. A register whose path to a record or state output
+# could not spare the lead keeps it too.
+set return_ports [get_ports {record_valid record_data* state_valid state_data* state_flow*}]
+foreach cell [get_fanin -to $return_ports -flat -only_cells -startpoints_only] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  set index [lsearch -exact [lmap sink $top_sinks {get_full_name $sink}] [get_full_name $pin]]
+  if {$index < 0} {
+    continue
+  }
+  set slack [get_property [lindex [find_timing_paths -from $pin -to $return_ports -path_delay max -scenes slow] 0] slack]
+  if {$slack < $lead + 30.0} {
+    set top_sinks [lreplace $top_sinks $index $index]
+    lappend lead_sinks $pin
+    puts [format "ECO: %s keeps the lead, %.1f ps of setup to the return outputs" [get_full_name $cell] $slack]
+  }
+}
+
 # A register that keeps the lead for the divider and samples a port must still stand within the
 # port skew of the mean (5% of the period, 34.5 ps). The control reset's sampler led it by 35.2 ps
 # at sign-off, so each such register takes a delay cell in front of its clock pin until it leads
