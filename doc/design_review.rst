@@ -284,9 +284,11 @@ the macro's typical-only view.
        partition, flat timing there could fall below zero while the top's own check passed.
      - serious
      - The output minimum of -20 ps (R20) puts that padding back inside the partition. The gap
-       between the view and flat timing is not explained and stays open.
+       between the view and flat timing is not explained and stays open. In release 1.2 the
+       drop-in trial read the engine's own view against its netlist and parasitics, and hold
+       at every output agreed within 0.32 ps, so no such gap stands at the block's boundary.
      - flat timing groups ``table_response_*``, ``credit_out_*`` and ``item_out_*`` at every
-       corner and mode
+       corner and mode; ``make drop-in`` (``runs/drop_in.rst``)
    * - R23
      - The budget was shown at the fast corner only, where the pin check also stood, while the
        top's variation is larger at the slow corner.

@@ -16,8 +16,10 @@ release's sign-off runs. They must be read again from the same places after each
 Two engines on one chip
 =======================
 
-The abstract covers the whole outline with obstructions on M1 to M9, so nothing of the chip is
-placed or routed over an engine. Every signal pin lies on the outline, 0.07 to 0.084 um deep.
+The abstract covers the whole outline with obstructions on M1 to M8, so nothing of the chip is
+placed or routed over an engine below M9. M9 holds only the supply straps, which are the supply
+pins, and the abstract leaves it open to them. Every signal pin lies on the outline, 0.07 to
+0.084 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +31,11 @@ placed or routed over an engine. Every signal pin lies on the outline, 0.07 to 0
      - faces
    * - west
      - 346
-     - y 103.1 to 252.3 um, M4 and M6
+     - y 103.1 to 252.3 um, M4
      - the reassembly block, which sends segments and their saved state
    * - east
      - 180
-     - y 83.2 to 272.1 um, M4 and M6
+     - y 83.2 to 272.1 um, M4
      - the consumer of the match records and state returns
    * - south
      - 272
@@ -44,20 +46,114 @@ placed or routed over an engine. Every signal pin lies on the outline, 0.07 to 0
      -
      - nothing. The edge carries no pin.
 
-We suggest placing the two engines one above the other, the upper one at R0 and the lower one
-mirrored about the x axis (MX), so that its south edge becomes its top edge. The south edges then
-face each other across one channel that
-carries the clock root to both ``clk`` pins, the AXI4-Lite bus and the test signals, and both
-engines keep their segment inputs on the west and their records on the east. Mirroring about x
-keeps every M9 strap of both engines at the same x, so one chip grid above them serves both. The
-outline is a whole number of rows (1,189 of 0.27 um), so a mirrored engine placed on a row
-boundary stays on the row grid.
+``make drop-in`` places two engines in a trial outline from the hand-off alone, routes every
+signal pin out, joins the supplies, times the interface and merges the GDS
+(``runs/drop_in.rst``). We place the engines as the trial does.
 
-The channel must hold the 2 x 272 south pins on M5 at 0.48 um and the clock root on M7 between
-the two ``clk`` pins. The chip's cells must keep off the pin spans of every edge, so that its router
-can reach each pin straight from outside. We have not placed two engines in a chip, so no spacing
-or keep-out has been checked by a run. The exact places, layers and order of every pin are in the
-pin order file below.
+* The upper engine stands at R0 and the lower one is mirrored about x (MX), so that the south
+  edges face each other across one channel and both keep their segment inputs on the west and
+  their records on the east. Both stand at the same x, on a multiple of 1.728 um (sites, M5 and
+  M7 tracks), so that every south pin lies on a track and every M9 strap of both engines lies at
+  the same x.
+* Every side pin is on M4, so a mirrored engine can stand with all its pins on the platform's
+  tracks. The outline is 1,189 rows high, and its M4 pins lie 12 nm past a multiple of 48 nm, so
+  the mirrored engine must stand on a row whose number is 7 modulo 8 (counted from a die origin
+  on the tracks' origin), which puts its M4 pins on track as well. The abstract's obstruction
+  comes right up to each pin, so a pin off its track has no access point.
+* The channel carries every south pin but ``clk`` to the nearer of its ends: 162 of each engine
+  to the west end and 109 to the east end, so the west end carries 324 wires. M4 and M6 give 36.46
+  tracks per um, and 324 wires at 70% of them need 12.70 um. The trial's grid steps made the
+  channel 14.04 um. It routed with no overflow (59% in its tightest spot at the west end).
+* No chip cell may stand in the channel, except the repeaters below, nor within 5.2 um in front of
+  the side-pin spans, so that the chip's router reaches each pin straight from outside.
+* The south-edge nets must be repeated in the channel. Unrepeated, the trial's wires of up to
+  320 um and 85 fF broke the views' own slew limit of 320 ps at 278 of the 544 south pins (up to
+  897 ps at SS) and left the resets, the scan inputs, ``control_phase`` and the AXI4-Lite inputs
+  no room at SS. The chip's AXI4-Lite master, reset and scan controllers stand at the channel's
+  ends or the nets get repeaters within its 14 um.
+
+The clock root
+--------------
+
+The chip balances each engine on its mean register arrival, which is the reference of every port
+budget. The views give only the latest and earliest sink, so the hand-off carries the mean in
+``match_engine_clock.txt``, by corner, clock and clk slew, without derates, over the top's
+registers as the top's constraints count them. The trial's root is one point in the middle of the
+channel, level with both ``clk`` pins, with a straight M7 branch of 7.02 um to each and a BUFx4
+driving it, so each pin sees about the slew that the block was closed at (49.6 ps at SS). The
+two engines' means then differ by 0.00 ps at every corner.
+
+.. list-table:: Sink arrival in the trial through the views, from the root (``runs/drop_in.rst``)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - clk pin slew
+     - earliest
+     - mean
+     - latest
+   * - SS
+     - 49.6 ps
+     - 19.4 ps
+     - 454.5 ps
+     - 499.7 ps
+   * - TT
+     - 32.0 ps
+     - 12.7 ps
+     - 340.5 ps
+     - 378.9 ps
+   * - FF
+     - 23.0 ps
+     - 9.4 ps
+     - 276.1 ps
+     - 311.2 ps
+
+Interface slack in the trial
+----------------------------
+
+The trial timed every port with the budgets of the requirements at its own pins, against each
+engine's mean arrival, on the views and on the netlist with both engines' parasitics. The slack
+is the room left for the chip's wiring beyond the trial's. On the west and east edges the two
+readings agree within 0.91 ps. The worst slack through the views is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - segment inputs
+     - 62.9 / 97.9 ps
+     - 158.8 / 69.3 ps
+     - 205.6 / 50.0 ps
+   * - ``record_ready``, ``state_ready``
+     - 70.3 / 90.0 ps
+     - 162.2 / 58.2 ps
+     - 200.0 / 41.8 ps
+   * - ``segment_ready``
+     - 90.8 / 90.3 ps
+     - 164.9 / 59.9 ps
+     - 207.4 / 42.3 ps
+   * - records and state returns
+     - 28.3 / 63.1 ps
+     - 115.9 / 40.2 ps
+     - 164.4 / 26.1 ps
+
+The south-edge ports are given in ``runs/drop_in.rst`` with their unrepeated channel wires. The
+views' output tables hold loads of 0.15, 5.76, 46.08 and 92.16 fF, and between those points they
+are linear, so a net above 5.76 fF is read a few picoseconds apart from the netlist (up to 5.35 ps
+at 85 fF). A chip that repeats its nets close to the pins stays near the tables' points.
+
+Supply
+------
+
+The chip's M9 straps lie on the engines' M9 straps over their whole length, at the same x for both
+engines, and M8 straps cross them outside the engines. The straps run to the north and south
+edges of the outline. The trial joined every one of the 714 supply pin shapes of both engines in
+this way. The drop analysis cannot take an engine's current at its pins (it draws it at one
+point), so no run gives the drop of a chip grid; see Power below for the chip's share.
 
 Hand-off files
 ==============

@@ -27,6 +27,16 @@ commit 839dc77, with the release records in, gave 23 passed and 0 failed in 1,89
 clone with an empty build folder (80 minutes on 15 threads). *Release notes*, section Release 1.1,
 says what changed between the two and what a chip that holds 1.0 must take again.
 
+**After release 1.1.** ``make drop-in`` places two engines in a trial outline from the hand-off
+alone and is part of ``make signoff`` (`runs/drop_in.rst`). The faults that it found are mended in
+the block: every side pin is on M4, the M9 supply pins reach the outline and the abstract leaves
+M9 open, both levels move their input cells to the pins and the top its south-edge output cells,
+the top's GDS holds each library cell once, and the hand-off carries the partition's views and the
+mean clock arrival. A clean-clone `make signoff` of commit 3e23107 ended in SIGNOFF PASS at both
+levels, with the hand-off check and the drop-in passing, but flat timing failed at SS on
+`state_valid` (-9.9 ps) and `record_valid` (-6.4 ps), so that commit is not a release. The
+figures below remain those of release 1.1.
+
 ## Targets and results
 
 Figures come from the runs of release 1.1 named above, and the 1.0 figure stands in parentheses
