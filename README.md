@@ -30,7 +30,7 @@ says what changed between the two and what a chip that holds 1.0 must take again
 **After release 1.1.** ``make drop-in`` places two engines in a trial outline from the hand-off
 alone and is part of ``make signoff`` (`runs/drop_in.rst`). The faults that it found are mended in
 the block: every side pin is on M4, the M9 supply pins reach the outline and the abstract leaves
-M9 open, both levels move their input cells to the pins and the top its south-edge output cells,
+M9 open, both levels move their input cells to the pins and the top its output cells too,
 the top's GDS holds each library cell once, and the hand-off carries the partition's views and the
 mean clock arrival. A clean-clone `make signoff` of commit 3e23107 ended in SIGNOFF PASS at both
 levels, with the hand-off check and the drop-in passing, but flat timing failed at SS on
