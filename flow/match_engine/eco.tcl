@@ -200,6 +200,7 @@ foreach cell [get_fanin -to $divider_input -flat -only_cells -startpoints_only] 
 # state_valid at SS: its capture reference lies on a partition's branch, so none of the top tree's
 # variation comes back as reconvergence credit. A register whose path to a record or state output
 # could not spare the lead keeps it too.
+set return_feeds {}
 set return_ports [get_ports {record_valid record_data* state_valid state_data* state_flow*}]
 foreach cell [get_fanin -to $return_ports -flat -only_cells -startpoints_only] {
   set pin [get_pins -quiet [get_full_name $cell]/CLK]
@@ -211,21 +212,22 @@ foreach cell [get_fanin -to $return_ports -flat -only_cells -startpoints_only] {
   if {$slack < $lead + 30.0} {
     set top_sinks [lreplace $top_sinks $index $index]
     lappend lead_sinks $pin
+    lappend return_feeds $pin
     puts [format "ECO: %s keeps the lead, %.1f ps of setup to the return outputs" [get_full_name $cell] $slack]
   }
 }
 
-# A register that keeps the lead for the divider and samples a port must still stand within the
-# port skew of the mean (5% of the period, 34.5 ps). The control reset's sampler led it by 35.2 ps
-# at sign-off, so each such register takes a delay cell in front of its clock pin until it leads
-# the target by 20 ps or less.
-foreach pin $divider_feeds {
+# A register that keeps the lead and samples or drives a port must still stand within the port
+# skew of the mean (5% of the period, 34.5 ps). The control reset's sampler led it by 35.2 ps and
+# the record merge's reset by 37.4 ps at sign-off, so each such register takes a delay cell in
+# front of its clock pin until it leads the target by 20 ps or less.
+foreach pin [concat $divider_feeds $return_feeds] {
   set cell [get_cells -of_objects $pin]
   set data_pin [get_pins -quiet [get_full_name $cell]/D]
   if {![llength $data_pin]} {
     continue
   }
-  set from_port 0
+  set from_port [expr {$pin in $return_feeds}]
   foreach start [get_fanin -to $data_pin -flat -startpoints_only] {
     if {[get_property $start is_port]} {
       set from_port 1
@@ -237,7 +239,7 @@ foreach pin $divider_feeds {
   for {set round 0} {$round < 3 && $target - [mean_arrival [list $pin]] > 20.0} {incr round} {
     delay_in_front BUFx2_ASAP7_75t_L [list [get_full_name $pin]] eco_clock_port
   }
-  puts [format "ECO: %s samples a port and leads by %.1f ps after %d delay cells" [get_full_name $cell] \
+  puts [format "ECO: %s is a port register and leads by %.1f ps after %d delay cells" [get_full_name $cell] \
     [expr {$target - [mean_arrival [list $pin]]}] $round]
 }
 
