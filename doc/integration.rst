@@ -9,9 +9,10 @@ control clock from it. Segments enter on the west edge, records and state return
 east edge, and AXI4-Lite, clock, resets and scan sit on the south edge. What the ports do is given
 in *Match engine interface*, and the design behind them in *Match engine specification*.
 
-Unless a line names another run, the figures below come from ``make release`` in a clean clone of
-release 1.0 (commit 8045ac2): the hand-off check, the clock tree check and the drop sum on that
-release's sign-off runs. They must be read again from the same places after each new layout.
+Unless a line names another run, the figures below come from ``make signoff`` in a clean clone of
+release 1.2 (code of commit c0658c0): the hand-off check, the clock tree check, the drop sum and
+the drop-in trial on that run. They must be read again from the same places after each new
+layout.
 
 Two engines on one chip
 =======================
@@ -114,7 +115,7 @@ Interface slack in the trial
 The trial timed every port with the budgets of the requirements at its own pins, against each
 engine's mean arrival, on the views and on the netlist with both engines' parasitics. The slack
 is the room left for the chip's wiring beyond the trial's. On the west and east edges the two
-readings agree within 0.91 ps. The worst slack through the views is:
+readings agree within 0.92 ps. The worst slack through the views is:
 
 .. list-table::
    :header-rows: 1
@@ -125,11 +126,11 @@ readings agree within 0.91 ps. The worst slack through the views is:
      - TT setup / hold
      - FF setup / hold
    * - segment inputs
-     - 62.9 / 97.9 ps
+     - 63.0 / 97.8 ps
      - 158.8 / 69.3 ps
-     - 205.6 / 50.0 ps
+     - 205.6 / 50.2 ps
    * - ``record_ready``, ``state_ready``
-     - 70.3 / 90.0 ps
+     - 70.3 / 90.1 ps
      - 162.2 / 58.2 ps
      - 200.0 / 41.8 ps
    * - ``segment_ready``
@@ -137,13 +138,13 @@ readings agree within 0.91 ps. The worst slack through the views is:
      - 164.9 / 59.9 ps
      - 207.4 / 42.3 ps
    * - records and state returns
-     - 28.3 / 63.1 ps
-     - 115.9 / 40.2 ps
-     - 164.4 / 26.1 ps
+     - 44.3 / 63.1 ps
+     - 128.0 / 40.1 ps
+     - 174.5 / 26.1 ps
 
 The south-edge ports are given in ``runs/drop_in.rst`` with their unrepeated channel wires. The
 views' output tables hold loads of 0.15, 5.76, 46.08 and 92.16 fF, and between those points they
-are linear, so a net above 5.76 fF is read a few picoseconds apart from the netlist (up to 5.35 ps
+are linear, so a net above 5.76 fF is read a few picoseconds apart from the netlist (up to 5.36 ps
 at 85 fF). A chip that repeats its nets close to the pins stays near the tables' points.
 
 Supply
@@ -188,6 +189,12 @@ pin order, copies these notes and then runs the hand-off check. It leaves in ``b
      - ``match_partition_func.sdc``, ``match_partition_shift.sdc``
    * - pin order
      - ``match_engine_pins.txt``
+     -
+   * - the partition's Liberty, which the top's netlist needs
+     - ``match_partition_slow.lib``, ``match_partition_typical.lib``, ``match_partition_fast.lib``
+     -
+   * - mean register arrival by corner, clock and clk slew
+     - ``match_engine_clock.txt``
      -
 
 The folder ``doc/`` holds these notes, *Match engine interface*, *State-to-macro mapping and
@@ -239,7 +246,7 @@ register and macro clock pin with a macro's own insertion from its view. The che
 Liberty table at the same slews and load. Both sides come from the same layout and the same timing
 engine, so what is left is the tables' linear interpolation between their points and the
 difference between the view session's own extraction and the final parasitics. That came to at
-most 1.99 ps at the partition in release 1.1 (1.55 ps in 1.0), which is close to the bound. We allow 2.0 ps, which is 0.3% of the period and a tenth of the
+most 0.72 ps at the partition in release 1.2 (1.99 ps in 1.1, before each input's first cell stood at its pin). We allow 2.0 ps, which is 0.3% of the period and a tenth of the
 setup uncertainty.
 
 ``make handoff-check-bad`` runs the check on a copy of the top's views with one fault of each kind
@@ -248,7 +255,7 @@ width in the netlist, a pin of the wrong direction, a signal pin on M8, two pins
 slow view's insertion 40 ps short, an output 25 ps later in the layout than in its view, and an
 instance of a withdrawn shape.
 
-.. list-table:: Hand-off check on the release 1.1 build
+.. list-table:: Hand-off check on the release 1.2 build
    :header-rows: 1
    :widths: 34 33 33
 
@@ -265,8 +272,8 @@ instance of a withdrawn shape.
      -
      - 798 pins agree
    * - port timing, every corner
-     - 2,168 arcs, at most 1.99 ps apart
-     - 1,294 arcs, at most 1.22 ps apart
+     - 2,168 arcs, at most 0.72 ps apart
+     - 1,294 arcs, at most 0.92 ps apart
    * - clock insertion, every corner
      - pass
      - pass
@@ -288,7 +295,7 @@ Clock
 The clock root enters at ``clk`` on M7 in the centre of the south edge. The top's tree runs up an
 M7 trunk to the middle channel, where each column's pair of partition clock pins shares one tap,
 reached through a feed buffer over the same length of wire as the others. The six partition pins
-meet within 8 ps at every corner (4.9 to 5.8 ps in release 1.1), which the partitions' hold
+meet within 8 ps at every corner (4.8 to 5.7 ps in release 1.2), which the partitions' hold
 budgets count on.
 The divider takes the clock straight from the pin, and ``control_clk`` follows the divider register,
 its buffer and the test clock mux.
@@ -297,7 +304,7 @@ The insertion caps are there to balance the block with its neighbours on the chi
 The clock tree check across the hierarchy (``make check-clock-tree``, without derates, with the
 constraints' BUFx2 driving ``clk``) reads:
 
-.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release 1.1 runs
+.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release 1.2 run
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -308,36 +315,36 @@ constraints' BUFx2 driving ``clk``) reads:
      - FF
    * - ``core_clk``, latest sink
      - 650 ps
-     - 486.8 ps
-     - 366.2 ps
-     - 302.5 ps
+     - 504.5 ps
+     - 385.0 ps
+     - 318.0 ps
    * - ``control_clk``, latest sink
      - 765 ps
-     - 426.6 ps
-     - 305.5 ps
-     - 235.7 ps
+     - 450.6 ps
+     - 325.7 ps
+     - 253.5 ps
    * - ``core_clk`` skew across the block
      - 120 ps
-     - 71.7 ps
-     - 53.7 ps
-     - 51.0 ps
+     - 68.8 ps
+     - 58.2 ps
+     - 52.5 ps
    * - partition, pin to latest sink
      - 380 ps
-     - 276.1 ps
-     - 201.0 ps
-     - 163.1 ps
+     - 267.2 ps
+     - 200.3 ps
+     - 163.0 ps
    * - skew within a partition
      - 60 ps
-     - 51.5 ps
+     - 46.5 ps
+     - 36.9 ps
      - 35.8 ps
-     - 32.6 ps
 
 The top's Liberty gives the insertion as a function of the slew at ``clk``, and the chip reads it
-there. At 20 ps of slew the latest sink is at 447.88 ps (SS), 338.91 ps (TT) and 281.49 ps (FF) for
-a rising clock (472.17, 357.06 and 299.48 ps in release 1.0). The clock tree check reads more because its BUFx2 driver adds its own delay and
-slew. The earliest sink of the view, 0.28 ps at SS, is the divider's register next to the pin,
+there. At 20 ps of slew the latest sink is at 470.38 ps (SS), 362.36 ps (TT) and 300.74 ps (FF) for
+a rising clock (447.88, 338.91 and 281.49 ps in release 1.1). The clock tree check reads more because its BUFx2 driver adds its own delay and
+slew. The earliest sink of the view, 0.24 ps at SS, is the divider's register next to the pin,
 which the clock tree check counts as part of ``control_clk``'s tree. The partition's own Liberty
-gives 278.39 ps (SS), 202.86 ps (TT) and 164.60 ps (FF) from its pin at 20 ps. These view figures
+gives 269.40 ps (SS), 202.61 ps (TT) and 164.66 ps (FF) from its pin at 20 ps. These view figures
 rest on the macro's typical-only view.
 
 The 785 top registers that launch beats and table requests into the partitions are clocked about
@@ -519,8 +526,9 @@ Power
 The block has one supply pair (VDD and VSS) at 0.63 V at the slow corner. The partitions carry
 their grid on M1, M2, M5 and M6, with supply pins on M6. The top adds M7 straps over the
 partitions and an M8 and M9 mesh, wider over the two macro bands along the north and south edges.
-The top's LEF gives VDD and VSS as M9 straps (60 and 61), 2 um wide and 10.8 um apart, with VSS 5.4 um
-east of VDD. The chip's supply joins these straps on M9, and M8 lies inside the obstruction.
+The top's LEF gives VDD and VSS as M9 straps (59 and 60) over the outline's whole height, 2 um wide
+and 10.8 um apart, with VSS 5.4 um east of VDD. The chip's supply joins these straps on M9, which
+the abstract leaves open, and M8 lies inside the obstruction.
 
 The static IR-drop limit of 3% per rail is shared between the levels: 0.5% to the partition and
 2.5% to the top. The top's analysis assumes an ideal supply at modeled bumps, one 16 um pad every
@@ -538,18 +546,19 @@ checked again. The SRAM current is taken as 2.0 mW per macro, 192 mW for the 96 
      - sum
      - left for the chip
    * - VDD
-     - 0.456%
-     - 1.723%
-     - 2.179%
-     - 0.821%
+     - 0.406%
+     - 1.615%
+     - 2.020%
+     - 0.980%
    * - VSS
-     - 0.372%
-     - 1.662%
-     - 2.034%
-     - 0.966%
+     - 0.415%
+     - 1.383%
+     - 1.798%
+     - 1.202%
 
-The top uses 1.723% and 1.662% of its 2.5%. At the workload the block draws 739.7 mW at the typical
-corner, 120.3 mW of it in each partition. The partition's LEF writes each M6 supply strap as 5.4 um
+The top uses 1.615% and 1.383% of its 2.5%. At the workload the block draws 733.4 mW at the typical
+corner, 119.2 mW of it in each partition. At 0.63 V that is 1.164 A per rail, about 19.7 mA on
+each of the 59 VDD straps, so the chip's 0.980% on VDD is 6.17 mV. The partition's LEF writes each M6 supply strap as 5.4 um
 pieces, one for each of the top's M7 straps, so that a drop analysis above it draws the partition's
 current where the straps take it.
 
@@ -581,4 +590,5 @@ What the views estimate
   in the last runs, and left out the rules that stock blocks break.
 * The Liberty views hold the block's timing at the functional mode only. Shift mode is timed by
   the netlist, the parasitics and ``match_engine_shift.sdc``.
-* The insertion and port figures above were not checked against a chip-level session.
+* The insertion and port figures above were read in the drop-in trial, which holds no chip logic:
+  its south-edge nets are unrepeated, and no chip grid's drop was analysed.

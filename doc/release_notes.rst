@@ -2,6 +2,49 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 of the match engine is the commit that the README names. It adds ``make drop-in``,
+which places two engines in a trial outline from the hand-off alone, and mends in the block
+what that trial found. The RTL, the testbench and every limit of 1.1 stay. Its layouts were built
+from a clean clone of its commit with an empty build folder, and its figures are those of the runs
+that the README names.
+
+What changed
+------------
+
+* Top pins: every side pin is on M4 (174 were on M6), so an engine mirrored about x can stand
+  with every pin on the platform's tracks. The pins keep their places and their order.
+* Top supply pins: the M9 straps run to the north and south edges of the outline, and the
+  abstract leaves M9 open to them, so a chip grid can join them.
+* Both levels move the first cell behind each input to its pin, and the top the last cell ahead
+  of each output, so the Liberty views follow the layout at any load the tables hold.
+* The top's reset samplers and the record merge's reset keep part of the lead that their paths
+  need, and stand within the port skew through delay cells in front of their clock pins.
+* The partition feeds again, on global routes, each macro that arrives before the earliest word
+  register.
+* The top's GDS fills the partition's cell from the partition's GDS without a second copy of the
+  cells that both share, and no longer carries the floorplan's soft blockages on layer 31/0.
+* The top's hand-off folder carries the partition's three Liberty views, which its netlist needs,
+  and ``match_engine_clock.txt`` with the mean register arrival by corner, clock and clk slew.
+* ``make placed-cells`` counts the repair round's clock delay cells (``eco_clock_*``) with the
+  clock tree.
+
+For a chip that holds release 1.1
+---------------------------------
+
+* Pins: the 174 side pins that were on M6 are on M4 at the same centres, so the pin order file
+  and the LEF changed. Every pin keeps its edge, centre and order.
+* LEF: the side pins' layers, the supply pins' length (now the outline's height) and the
+  obstruction, which no longer covers M9, changed. The outline is the same.
+* GDS: the same outline and pins as the LEF. Each library cell is held once.
+* Port timing: the arcs move with the new layouts, so the chip must take the 1.2 views and time
+  the block again.
+* Clock insertion: the latest sink of the top's view at 20 ps of slew moved from 447.88 to
+  470.38 ps at SS, 338.91 to 362.36 ps at TT and 281.49 to 300.74 ps at FF. The chip's root must be
+  balanced again, on the mean arrival that ``match_engine_clock.txt`` gives.
+
 Release 1.1
 ===========
 

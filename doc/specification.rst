@@ -165,9 +165,16 @@ tree and port buffers. What limits the rest:
 * The crossbar's request and return nets span the macro rows, and at the top the table buses run
   up to 450 um, so their repeaters stay.
 
+Release 1.2 places 6 x 53,221 + 23,569 = 342,895 cells. Each partition moves the first cell
+behind each input to its pin, so that its timing view follows the layout, and feeds its early
+macros again on global routes. The placement that follows differs from release 1.1's, and the
+partition's repairs add 582 cells (setup repair 969, functional hold 742, clock tree 912). The
+top's table in ``runs/placed_cells_match_engine.txt`` now counts the repair round's 419 clock
+delay cells with the clock tree, where release 1.1 counted its 277 as synthesized logic.
+
 Five walkers would only add cells, and three cannot reach 20 bytes per cycle, so ``WALKERS`` stays at
-4. The counts come from the layouts of release 1.1, which a clean build of its commit gives
-exactly.
+4. The counts in the table come from the layouts of release 1.1, which a clean build of its commit
+gives exactly.
 
 Data flow
 =========

@@ -210,3 +210,54 @@ so every figure here is an estimate.
      - 0
      - 3,533 um2 cells
      - 639ddd2
+   * - ``drop_in``
+     - two engines in a trial outline
+     - routed, supply joined, interface timed, GDS merged
+     - +44.3 on the west and east ports (the channel's ports leave no room)
+     - 0
+     - +26.1
+     - 0
+     - 0
+     - 652.4 x 686.1 um outline
+     - c0658c0
+   * - ``release_1_2``
+     - partition
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +30.0
+     - 0
+     - +5.6
+     - 1 track (global route)
+     - 0
+     - 10,995 um2 cells
+     - c0658c0
+   * - ``release_1_2``
+     - top
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +7.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 3,546 um2 cells
+     - c0658c0
+   * - ``release_1_2``
+     - top
+     - whole sign-off, clocks FAIL (port skew 35.2 ps), stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - c21d0e9
+   * - ``release_1_2``
+     - top
+     - whole sign-off SIGNOFF PASS, flat timing FAIL (-9.9 ps at SS)
+     - +7.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 3,546 um2 cells
+     - 3e23107
+

@@ -14,7 +14,7 @@ drop-in-bad``, run by ``make drop-in``).
 
 The trial first ran on the release 1.1 hand-off and stopped at the floorplan, the route, the
 supply and the GDS. Each fault was mended in the block, and the figures below are from the
-hand-off built at commit 3e23107, whose layouts the release 1.2 runs rebuilt.
+hand-off of release 1.2 (commit c0658c0, ``make signoff`` in a clean clone).
 
 What the first runs found
 -------------------------
@@ -170,56 +170,56 @@ trial's wire leaves for the chip's wiring beyond it. Worst slack in ps, view / n
      - FF setup
      - FF hold
    * - segment inputs
-     - 62.9 / 62.9
-     - 97.9 / 97.9
+     - 63.0 / 63.0
+     - 97.8 / 97.8
      - 158.8 / 158.9
-     - 69.3 / 69.4
+     - 69.3 / 69.3
      - 205.6 / 205.6
-     - 50.0 / 50.0
+     - 50.2 / 50.2
    * - record_ready, state_ready
      - 70.3 / 70.4
-     - 90.0 / 90.0
+     - 90.1 / 90.1
      - 162.2 / 162.2
      - 58.2 / 58.2
      - 200.0 / 200.0
      - 41.8 / 41.8
    * - segment_ready
-     - 90.8 / 91.7
+     - 90.8 / 91.6
      - 90.3 / 90.5
      - 164.9 / 165.2
      - 59.9 / 60.1
      - 207.4 / 207.8
      - 42.3 / 42.4
    * - records and state returns
-     - 28.3 / 29.1
+     - 44.3 / 45.1
      - 63.1 / 63.3
-     - 115.9 / 116.2
-     - 40.2 / 40.3
-     - 164.4 / 164.7
+     - 128.0 / 128.3
+     - 40.1 / 40.3
+     - 174.5 / 174.9
      - 26.1 / 26.2
    * - resets (channel)
      - -346.2 / -345.4
-     - 379.4 / 379.0
+     - 379.4 / 379.1
      - -136.8 / -136.4
      - 292.1 / 292.1
      - -52.0 / -51.9
      - 231.5 / 231.5
    * - scan inputs (channel)
      - -205.9 / -206.2
-     - 302.5 / 302.6
+     - 302.6 / 302.6
      - -51.6 / -51.6
-     - 218.1 / 218.2
-     - 28.3 / 28.4
-     - 177.6 / 177.7
+     - 218.2 / 218.2
+     - 28.3 / 28.3
+     - 177.7 / 177.7
    * - control_phase (channel)
      - -124.1 / -122.0
      - 329.2 / 329.7
-     - -19.6 / -20.5
-     - 271.8 / 273.7
+     - -19.6 / -20.4
+     - 271.7 / 273.7
      - 35.7 / 34.0
      - 238.8 / 241.2
    * - AXI4-Lite inputs (channel)
-     - -63.0 / -62.6
+     - -62.9 / -62.6
      - 218.4 / 218.5
      - 171.7 / 172.2
      - 156.1 / 156.1
@@ -234,7 +234,7 @@ trial's wire leaves for the chip's wiring beyond it. Worst slack in ps, view / n
      - 167.9 / 169.3
 
 On the west and east edges, whose trial wires are 5 um long, the two readings agree within
-0.91 ps on every port at every corner and every slack is positive. The view and the netlist
+0.92 ps on every port at every corner and every slack is positive. The view and the netlist
 agree there on hold at every output within 0.32 ps, so the gap of design review R22 (up to
 17 ps between the partition's view and flat timing on hold at its outputs) does not appear at the
 engine's own boundary. The netlist reading times the partitions on their views, so it cannot
@@ -243,7 +243,7 @@ show that gap inside them.
 The south-edge ports reach the channel's ends over unrepeated wires of up to 320 um and 85 fF,
 and 278 of their engine pins break the view's own slew or load limit at one corner or more (up to
 897 ps of slew at SS against 320 ps). Those nets need repeaters in the chip, which the trial does
-not hold, and 54 of their checks leave no room. Their two readings differ by up to 5.35 ps at SS,
+not hold, and 54 of their checks leave no room. Their two readings differ by up to 5.36 ps at SS,
 because the view's output tables hold loads of 0.15, 5.76, 46.08 and 92.16 fF only and static
 timing reduces a long resistive load differently behind a view's arc than behind a cell, so the
 comparison does not judge them.
@@ -263,12 +263,12 @@ both engines is joined by trial metal of its own net and touches none of the oth
 (``make drop-in-check-power``). The check fails on a grid with one VDD strap left out.
 
 The drop analysis runs on the trial's grid with 731.5 mW on each engine, but it takes each
-engine's current at one point (on M1 in the engine's middle) and not at its pins, so the 31.6%
-and 54.5% that it reports are no drop of the trial's grid, and no drop figure is given. At
-0.63 V each engine draws 1.161 A per rail, 19.7 mA on each VDD strap and 19.4 mA on each VSS
-strap spread evenly. With the block's own sum of 1.882% (VDD) and 1.826% (VSS) in release 1.1,
-the chip's grid may lose 1.118% (7.04 mV) and 1.174% (7.40 mV) between its supply and the
-engines' pins.
+engine's current at one point (on M1 in the engine's middle) and not at its pins, so the figures
+that it reports (31.6% on VDD on the release 1.1 hand-off) are no drop of the trial's grid, and no
+drop figure is given. At 0.63 V each engine draws 1.164 A per rail (733.4 mW), 19.7 mA on each
+VDD strap and 19.4 mA on each VSS strap spread evenly. With the block's own sum of 2.020% (VDD)
+and 1.798% (VSS) in release 1.2, the chip's grid may lose 0.980% (6.17 mV) and 1.202% (7.57 mV)
+between its supply and the engines' pins.
 
 GDS
 ---
