@@ -17,7 +17,7 @@ the top with `--record`, the project's own checks, the hand-off and the drop-in 
 machine with 15 threads, with the layout steps pinned at 4 threads and the sign-off at 8, and took
 4,824 s (80 minutes). Both levels ended in SIGNOFF PASS (28 checks at the partition and 29 at the top), and every
 project check, the hand-off check and the drop-in passed. `make release` was not run on this
-commit , so the release bars and the comparison with the committed record are not
+commit, so the release bars and the comparison with the committed record are not
 checked. Release 1.2 adds `make drop-in`, which places two engines in a trial outline from the
 hand-off alone (`runs/drop_in.rst`), and mends in the block what that trial found; *Release
 notes*, section Release 1.2, says what a chip that holds 1.1 must take again. `runs/release_1_2.rst`
