@@ -16,7 +16,8 @@ documents. A clean clone of c0658c0 with an empty build folder ran `make signoff
 the top with `--record`, the project's own checks, the hand-off and the drop-in trial) on a
 machine with 15 threads, with the layout steps pinned at 4 threads and the sign-off at 8, and took
 4,824 s (80 minutes). Both levels ended in SIGNOFF PASS (28 checks at the partition and 29 at the top), and every
-project check, the hand-off check and the drop-in passed. `make release` was not run on this
+project check, the hand-off check and the drop-in passed. A CI dry run (`.ci/run` in another clean
+clone with an empty HOME) on c0658c0 gave 23 passed and 0 failed in 1,631 s. `make release` was not run on this
 commit, so the release bars and the comparison with the committed record are not
 checked. Release 1.2 adds `make drop-in`, which places two engines in a trial outline from the
 hand-off alone (`runs/drop_in.rst`), and mends in the block what that trial found; *Release
