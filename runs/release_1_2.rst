@@ -51,17 +51,42 @@ the sign-off at 8.
      - SIGNOFF PASS at both levels (28 and 29 checks) with ``--record``, every project check, the
        hand-off check and the drop-in passing, in 4,824 s
      -
+   * - f80772c
+     - ``make release`` in the same clone: SIGNOFF PASS at both levels (29 and 30 checks, the
+       record comparison among them), every project check, the hand-off check and the drop-in
+       passing, no layout rebuilt, in 5,696 s
+     -
 
 A variant that left the top's east and west output cells where the placer put them was built
 once in the working tree and read -22.0 ps of setup at SS in a flat session on the flow's own
-extraction (on the segment inputs into the dispatcher), so it was not kept. ``make release`` was
-not run on c0658c0 in this round, so the release bars and the comparison with the committed record
-are not checked for 1.2.
+extraction (on the segment inputs into the dispatcher), so it was not kept. The ``make signoff``
+run of c0658c0 ended:
 
 ::
 
     SIGNOFF PASS match_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS match_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    FLAT TIMING PASS
+    CLOCK TREE PASS
+    VDD             0.406    1.615    2.020  ok
+    VSS             0.415    1.383    1.798  ok
+    HANDOFF match_partition PASS
+    HANDOFF match_engine PASS
+    ROUTE CHECK PASS
+    POWER CHECK PASS
+    DROP-IN TIMING PASS: 0 failures
+    GDS CHECK PASS (0 failures)
+
+The record, the placed-cell tables and the pictures from that run were committed, and
+``make release`` ran in the same clone on f80772c, whose code equals c0658c0 (the commits
+between add only records and documents). It rebuilt no layout, took 5,696 s on the same 15
+threads (layout 4, sign-off 8), left the committed record unchanged, and ended as the first did,
+with the record comparison passing at both levels:
+
+::
+
+    SIGNOFF PASS match_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS match_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     FLAT TIMING PASS
     CLOCK TREE PASS
     VDD             0.406    1.615    2.020  ok
@@ -124,7 +149,6 @@ at SS is now a register (``beat_data[43]``), no longer a macro.
 Unchecked or thin
 -----------------
 
-* ``make release`` was not run on 1.2.
 * The top's VDD drop rose from 1.411% to 1.615% (at the clock trunk buffer), within its 2.5%.
 * Flat hold at FF is +3.7 ps over all paths, and the top's setup at sign-off +7.5 ps.
 * The partition's SLVT share rose from 2.7% to 7.3% with the new placement's repairs.
