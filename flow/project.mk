@@ -28,7 +28,7 @@ $(eval $(call netlist_rule,$(TOP),$(TOP_DIR)))
   check-vt check-withdrawn-top check-flat-timing check-clock-tree check-ir-total signoff signoff-partition-levels \
   signoff-top-levels release signoff-run-partition signoff-run-top signoff-checks handoff handoff-partition handoff-top \
   handoff-notes handoff-pin-order handoff-pin-order-committed handoff-check handoff-check-partition handoff-check-top \
-  handoff-check-bad check-docs
+  handoff-check-bad check-docs view-gap
 
 # CI
 test:
@@ -104,6 +104,16 @@ check-flat-timing:
 check-clock-tree:
 	$(FLAT_RUN) scripts/check_clock_tree.tcl
 
+# The top's slack through every partition pin on the partitions' views (as its sign-off reads
+# them) against flat timing, at each corner: a report of how far the views stand from the
+# layout, which the flat timing check judges.
+VIEW_GAP_DIR := build/view_gap
+view-gap:
+	env PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RUN_DIR=$(SIGNOFF_RUN_DIR) PARTITION_VIEW_DIR=$(FINAL_VIEW_DIR) \
+	  GAP_DIR=$(VIEW_GAP_DIR) $(LAYOUT_RUN) scripts/view_gap.tcl
+	scripts/view_gap.py $(VIEW_GAP_DIR) > $(VIEW_GAP_DIR)/report.txt || { cat $(VIEW_GAP_DIR)/report.txt; exit 1; }
+	cat $(VIEW_GAP_DIR)/report.txt
+
 check-ir-total:
 	scripts/check_ir_total.py $(SIGNOFF_RUN_DIR)/$(PARTITION)/report.json $(SIGNOFF_RUN_DIR)/$(TOP)/report.json
 
@@ -112,7 +122,7 @@ check-ir-total:
 BAD_DIR := build/checks/bad
 CHECKS_BAD := checks-bad-withdrawn checks-bad-floorplan checks-bad-vt checks-bad-ir checks-bad-flat-timing \
   checks-bad-clock-tree checks-bad-flow-reports scan-shift-partition-bad scan-shift-top-bad fourstate-bad \
-  partition-equiv-bad checks-bad-docs mutant-proof-bad
+  partition-equiv-bad checks-bad-docs mutant-proof-bad checks-bad-view-gap
 FLAT_BAD_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_NETLIST=$(BAD_DIR)/flat_hierarchy/match_partition.v \
   TOP_NETLIST=$(BAD_DIR)/flat_hierarchy/match_engine.v PARTITION_SPEF=none TOP_SPEF=none \
   FLAT_SDC=$(BAD_DIR)/flat_hierarchy/func.sdc FLAT_MODE=func FLAT_CORNER=SS
@@ -133,6 +143,12 @@ checks-bad-docs:
 	grep -E '^  $(DOCS_BAD_INPUT):6: \(ERROR/3\) .*"list-table".*row 2 does not contain the same number of items' \
 	  $(BAD_DIR)/docs.log
 	test "$$(grep -c '^  ' $(BAD_DIR)/docs.log)" -eq 1
+
+checks-bad-view-gap:
+	tests/cases/view_gap/make_bad_input.py $(BAD_DIR)/view_gap
+	! scripts/view_gap.py $(BAD_DIR)/view_gap > $(BAD_DIR)/view_gap/check.log 2>&1
+	grep -E '^FAIL TT u_partition_1/table_response_valid: hold path in one reading only' $(BAD_DIR)/view_gap/check.log
+	grep -E '^FAIL .*/flat_FF.txt:2: unreadable line' $(BAD_DIR)/view_gap/check.log
 
 checks-bad-floorplan: $(PARTITION_DIR)/3_place.odb
 	tests/cases/floorplan/make_bad_input.py $(PARTITION_DIR)/3_place.def $(BAD_DIR)/floorplan/3_place.def
