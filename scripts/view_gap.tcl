@@ -92,5 +92,14 @@ foreach partition [get_cells -filter "ref_name == match_partition" *] {
     }
 }
 close $out
+
+# The hold paths of the pins named in GAP_PATHS, in full, to read a gap from.
+if {[info exists ::env(GAP_PATHS)] && $::env(GAP_PATHS) ne ""} {
+    set paths_file [file rootname $::env(GAP_OUT)]_paths.txt
+    file delete $paths_file
+    foreach name $::env(GAP_PATHS) {
+        report_checks -path_delay min -through [get_pins $name] -fields {slew capacitance} -digits 2 >> $paths_file
+    }
+}
 puts "VIEW GAP: $reading $corner, $pins partition pins, $timed with a path"
 exit [expr {$pins == 0 || $timed == 0}]
