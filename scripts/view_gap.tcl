@@ -98,7 +98,7 @@ if {[info exists ::env(GAP_PATHS)] && $::env(GAP_PATHS) ne ""} {
     set paths_file [file rootname $::env(GAP_OUT)]_paths.txt
     file delete $paths_file
     foreach name $::env(GAP_PATHS) {
-        report_checks -path_delay min -through [get_pins $name] -fields {slew capacitance} -digits 2 >> $paths_file
+        report_checks -path_delay min -through [get_pins $name] -fields {slew capacitance input_pin} -digits 2 >> $paths_file
     }
 }
 puts "VIEW GAP: $reading $corner, $pins partition pins, $timed with a path"
