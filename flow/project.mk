@@ -107,13 +107,15 @@ check-clock-tree:
 # The top's slack through every partition pin on the partitions' views (as its sign-off reads
 # them) against flat timing, at each corner: a report of how far the views stand from the
 # layout, which the flat timing check judges.
-# VIEW_GAP_PATHS names pins whose hold paths are written out in full in each session.
+# VIEW_GAP_PATHS names pins whose hold paths are written out in full in each session, and
+# VIEW_GAP_FOCUS globs of pins whose gaps the report also gives on their own.
 VIEW_GAP_DIR := build/view_gap
 VIEW_GAP_PATHS ?=
+VIEW_GAP_FOCUS ?= u_partition_4/table_response_*
 view-gap:
 	env PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RUN_DIR=$(SIGNOFF_RUN_DIR) PARTITION_VIEW_DIR=$(FINAL_VIEW_DIR) \
 	  GAP_DIR=$(VIEW_GAP_DIR) GAP_PATHS="$(VIEW_GAP_PATHS)" $(LAYOUT_RUN) scripts/view_gap.tcl
-	scripts/view_gap.py $(VIEW_GAP_DIR) > $(VIEW_GAP_DIR)/report.txt || { cat $(VIEW_GAP_DIR)/report.txt; exit 1; }
+	scripts/view_gap.py $(VIEW_GAP_DIR) $(addprefix --focus ,$(VIEW_GAP_FOCUS)) > $(VIEW_GAP_DIR)/report.txt || { cat $(VIEW_GAP_DIR)/report.txt; exit 1; }
 	cat $(VIEW_GAP_DIR)/report.txt
 
 check-ir-total:

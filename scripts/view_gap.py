@@ -13,6 +13,7 @@ bound on the gap: it says how far the views stand from flat timing, and the flat
 judges the slack itself.
 """
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -54,6 +55,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folder")
     parser.add_argument("--worst", type=int, default=5)
+    parser.add_argument("--focus", action="append", default=[],
+                        help="a glob of pins whose gaps are also given on their own")
     args = parser.parse_args()
 
     faults = 0
@@ -88,6 +91,15 @@ def main():
             count = max(len(entry["hold"]), len(entry["setup"]))
             print(f"  {group:28} {direction:6} {count:5d}  {span(entry['hold']):>15}  "
                   f"{span(entry['setup']):>15}")
+        for pattern in args.focus:
+            chosen = [pin for pin in sorted(view) if fnmatch.fnmatchcase(pin, pattern)]
+            if not chosen:
+                print(f"FAIL {corner}: no pin matches {pattern}")
+                faults += 1
+                continue
+            hold = [view[p][2] - flat[p][2] for p in chosen if view[p][2] is not None and flat[p][2] is not None]
+            setup = [view[p][1] - flat[p][1] for p in chosen if view[p][1] is not None and flat[p][1] is not None]
+            print(f"  {pattern}: {len(chosen)} pins, hold gap {span(hold)} ps, setup gap {span(setup)} ps")
         hold_gaps.sort()
         for label, chosen in (("views above flat", reversed(hold_gaps[-args.worst:])),
                               ("views below flat", hold_gaps[:args.worst])):
