@@ -284,11 +284,18 @@ the macro's typical-only view.
        partition, flat timing there could fall below zero while the top's own check passed.
      - serious
      - The output minimum of -20 ps (R20) puts that padding back inside the partition. The gap
-       between the view and flat timing is not explained and stays open. In release 1.2 the
-       drop-in trial read the engine's own view against its netlist and parasitics, and hold
-       at every output agreed within 0.32 ps, so no such gap stands at the block's boundary.
+       is explained and not removed. On the release 1.2 layouts it is at most 9.59 ps of hold on
+       the table responses (SS; 8.93 ps on ``u_partition_4``) and lies between the partition's
+       clock pin and the first top cell: the view folds the output cell and its port wire into
+       one arc for a lumped load at the pin, while the net runs on, resistive, on the top's
+       side, and flat timing drives both stretches as one network. Over every partition pin
+       the views stand -8.79 to +9.59 ps from flat timing on hold and -11.25 to +9.90 ps on
+       setup; flat timing, which passes, judges those pins. In release 1.2 the drop-in trial read
+       the engine's own view against its netlist and parasitics, and hold at every output
+       agreed within 0.32 ps, so no such gap stands at the block's boundary.
      - flat timing groups ``table_response_*``, ``credit_out_*`` and ``item_out_*`` at every
-       corner and mode; ``make drop-in`` (``runs/drop_in.rst``)
+       corner and mode; ``make view-gap`` (``runs/view_gap.rst``); ``make drop-in``
+       (``runs/drop_in.rst``)
    * - R23
      - The budget was shown at the fast corner only, where the pin check also stood, while the
        top's variation is larger at the slow corner.

@@ -13,7 +13,7 @@ What was run
 ``make view-gap VIEW_GAP_PATHS="u_partition_0/table_response_data[1]
 u_partition_0/credit_in_column[0] u_partition_4/item_out_data[22]"`` in the clone that ran
 ``make release`` on f80772c (release 1.2), on that run's sign-off netlists and parasitics and the
-partition's final views, with the scripts of commit 46e4458; 55 s on 4 threads.
+partition's final views, with the scripts of commit d036799; about a minute on 4 threads.
 ``scripts/view_gap.tcl`` times the function mode at SS, TT and FF, one session for each corner
 and reading: once on the top's netlist and parasitics with the partitions' views, as the top's
 sign-off reads them, and once flat on both netlists with every copy's parasitics, as the flat
@@ -21,7 +21,8 @@ timing check does. In each session it takes the worst setup and the worst hold s
 of the 6,516 partition pins (all but ``clk``); 5,434 have paths in both readings, and the other
 1,082, which the top ties or leaves open, have none in either. ``scripts/view_gap.py`` compares
 the readings pin by pin; ``runs/view_gap.txt`` holds its whole report. A gap is the view's slack
-minus flat timing's, so a positive gap is slack that only the views show. The comparison sets no
+minus flat timing's, so a positive gap is slack that only the views show; the report also
+gives the table responses of ``u_partition_4`` on their own (``VIEW_GAP_FOCUS``). The comparison sets no
 bound: it fails only where it cannot read a file or line, or where a pin has a path in one
 reading and not the other (``make checks-bad-view-gap`` shows it failing on such an input).
 
@@ -68,7 +69,7 @@ Where the gap comes from
 
 The hold path through ``u_partition_0/table_response_data[1]`` at SS, the pin with the largest
 gap, read on the views and then flat (cap, slew, delay and time; excerpts of
-``build/view_gap/view_SS_paths.txt`` and ``flat_SS_paths.txt``, with the scripts of 46e4458):
+``build/view_gap/view_SS_paths.txt`` and ``flat_SS_paths.txt``, with the scripts of d036799):
 
 ::
 

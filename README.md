@@ -115,8 +115,12 @@ Open, and misses that we do not close:
   current at one point; the integration notes give the chip's share.
 - The views' output tables hold loads at 0.15, 5.76, 46.08 and 92.16 fF only, so the trial's
   south-edge readings differ by up to 5.35 ps between views and netlist and are not judged.
-- Finding R21 is closed only by the check. Finding R22 is not explained inside the partitions;
-  at the block's own boundary the trial finds no such gap.
+- Finding R21 is closed only by the check. Finding R22 is explained and not removed
+  (`make view-gap`, `runs/view_gap.rst`, on the build of the `make release` run): the partition
+  views stand up to 9.59 ps above flat timing on hold (table responses, SS) and 9.90 ps on
+  setup, because a view folds an output cell and its port wire into one arc for a lumped load
+  where the net runs on, resistive, in the top. Flat timing judges those pins and passes. At the
+  block's own boundary the trial finds no such gap.
 - The walker mutant's proof rests on reading the RTL for the walker; nine mutants survive
   (`runs/mutant_survivors.rst`); the partition's flow times the scan ports with `scan_en` free.
 
@@ -137,6 +141,8 @@ GDS, with the repair round on the routed databases, runs the whole sign-off at t
 then at the top with `--record`, runs the project's own checks, writes the hand-off and runs the
 drop-in trial (`make drop-in`).
 `make release` does the same with the release bars, comparing with the committed record.
+`make view-gap`, run after a sign-off, compares the top's slack through every partition pin on
+the partition views with flat timing at each corner (`runs/view_gap.rst`).
 `make handoff` writes the hand-off views of each level (GDS, LEF, Liberty per corner, netlist,
 SPEF, SDC, and the top's pin order) to `build/handoff/` and checks them.
 
