@@ -130,8 +130,10 @@ Weaknesses that no check fails:
 - The top's reset samplers and the record merge's reset keep part of the divider's and the
   outputs' lead through delay cells, chosen so that they stand within the port skew; flat timing
   holds +7.7 ps of setup at SS and +3.7 ps of hold at FF over all paths.
-- The partition's output cells stand behind up to 30 ps of port wire at FF; its views agree with
-  its layout at the top's short hop loads, and only the top, which faces the chip, moves them.
+- The partition's output cells stand behind up to 30 ps of port wire at FF, and only the top,
+  which faces the chip, moves its output cells to their pins. The partition's views agree with
+  its layout within 0.72 ps at the hand-off check's table point, and stand up to 9.59 ps from flat
+  timing in the top (`runs/view_gap.rst`).
 - The partition's hold at sign-off is +5.6 ps and the top's VDD drop 1.615% of its 2.5% (1.1: 1.411%), again at the clock trunk.
 
 ## Using the repository
