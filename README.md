@@ -19,14 +19,15 @@ drop-in trial) on a machine with 15 threads, with the layout steps pinned at 4 t
 sign-off at 8, and took 4,824 s (80 minutes). Both levels ended in SIGNOFF PASS (28 checks at the
 partition and 29 at the top), and every project check, the hand-off check and the drop-in passed. A
 CI dry run (`.ci/run` in another clean clone with an empty HOME) on c0658c0 gave 23 passed and 0
-failed in 1,631 s. `make release` then ran in the same clone on f80772c (code equal to c0658c0; the
-commits between add only records and documents), rebuilt no layout, and took 5,696 s: both levels in
-SIGNOFF PASS with the release bars (29 checks at the partition and 30 at the top, the comparison
-with the committed record among them), and every project check, the hand-off check and the drop-in
-passed again. Release 1.2 adds `make drop-in`, which places two engines in a trial outline from the
-hand-off alone (`runs/drop_in.rst`), and mends in the block what that trial found; *Release notes*,
-section Release 1.2, says what a chip that holds 1.1 must take again. `runs/release_1_2.rst` records
-this round, with the three earlier clean-clone runs that failed.
+failed in 1,631 s, and one on a09a306, with `make view-gap`, 23 passed and 0 failed in 1,735 s.
+`make release` then ran in the same clone on f80772c (code equal to c0658c0; the commits between add
+only records and documents), rebuilt no layout, and took 5,696 s: both levels in SIGNOFF PASS with
+the release bars (29 checks at the partition and 30 at the top, the comparison with the committed
+record among them), and every project check, the hand-off check and the drop-in passed again.
+Release 1.2 adds `make drop-in`, which places two engines in a trial outline from the hand-off alone
+(`runs/drop_in.rst`), and mends in the block what that trial found; *Release notes*, section Release
+1.2, says what a chip that holds 1.1 must take again. `runs/release_1_2.rst` records this round,
+with the three earlier clean-clone runs that failed.
 
 **Release 1.1 is commit d5aad90** (code of 639ddd2) and **release 1.0 is commit 8045ac2**. Each is
 rebuilt with `git checkout COMMIT && make release` in a clone with an empty build folder (about 80
