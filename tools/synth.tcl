@@ -56,7 +56,8 @@ set_design_rules -same_polarity
 
 # DESIGN
 read_rtl -top $top {*}$block_options {*}$::env(SYNTH_FILES)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The constraints read the grade (constraints/grade.tcl) from the folder above their own.
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT)
 
