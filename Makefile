@@ -22,8 +22,14 @@ RTL_FILES := rtl/match_pkg.sv $(sort $(filter-out rtl/match_pkg.sv $(TOP_RTL),$(
 FUNC_SDC := $(firstword $(wildcard constraints/$(PARTITION)/func.sdc) $(PARTITION_DIR)/scratch/func.sdc)
 SHIFT_SDC := $(firstword $(wildcard constraints/$(PARTITION)/shift.sdc) $(PARTITION_DIR)/scratch/shift.sdc)
 
+# The grade's period and the budgets that follow from it, which every functional constraint file
+# reads. The layouts are built at the committed grade only: a period from the environment serves
+# the timing runs that name it (make grade-timing).
+GRADE := constraints/grade.tcl
+unexport CORE_PERIOD_PS
+
 FLOW_LIBRARY := flow/lib/stage.tcl flow/lib/scan.tcl
-STAGE_COMMON := $(PARTITION_FLOW)/setup.tcl $(FLOW_LIBRARY) $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_COMMON := $(PARTITION_FLOW)/setup.tcl $(FLOW_LIBRARY) $(GRADE) $(FUNC_SDC) $(SHIFT_SDC)
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(PARTITION) STAGE_DIR=$(PARTITION_DIR) \
   REPORT_DIR=$(REPORT_DIR) FLOW_DIR=flow FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
@@ -46,7 +52,7 @@ platform: build/platform/asap7.done
 
 # SYNTHESIS
 $(PARTITION_DIR)/synth.key: build/platform/asap7.key FORCE
-	@scripts/stage_key.sh $@ build/platform/asap7.key $(SYNTH_SCRIPT) tools/tools.mk $(RTL_FILES) $(FUNC_SDC) \
+	@scripts/stage_key.sh $@ build/platform/asap7.key $(SYNTH_SCRIPT) tools/tools.mk $(RTL_FILES) $(GRADE) $(FUNC_SDC) \
 	  -- "$(TOOL_VERSIONS)" "$(SYNTH_ENV)"
 
 $(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/synth.key build/platform/asap7.done

@@ -1,5 +1,9 @@
+# GRADE
+# The period and the uncertainties.
+source constraints/grade.tcl
+
 # CLOCKS
-create_clock -name core_clk -period 689.6 [get_ports clk]
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # The divided clock is defined on the buffer after the divider register, because the tree builder stops on a clock created on the register's own output.
 # Synthesis reads this file on the hierarchy, and the layout tools and sign-off on the flat netlist, so the buffer is found under either name.
@@ -9,8 +13,8 @@ if {![llength $divided_clock_pin]} {
 }
 create_generated_clock -name control_clk -source [get_ports clk] -divide_by 2 $divided_clock_pin
 
-set_clock_uncertainty -setup 20 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # VARIATION
 set_timing_derate -early 0.95

@@ -1,8 +1,12 @@
-# CLOCKS
-create_clock -name core_clk -period 689.6 [get_ports clk]
+# GRADE
+# The period, the uncertainties and the port budgets that follow from the period.
+source constraints/grade.tcl
 
-set_clock_uncertainty -setup 20 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
+# CLOCKS
+create_clock -name core_clk -period $core_period [get_ports clk]
+
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # VARIATION
 set_timing_derate -early 0.95
@@ -28,17 +32,17 @@ if {![info exists ::env(TIMING_VIEW)]} {
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Every port is registered next to its pin, so about 400 ps of the cycle lies outside and a chain hop closes at the top.
-# Inputs get 20 ps less than outputs, because their hold buffers cost setup at the slow corner. A hop then still
-# closes with 140 ps of skew between the launching and the capturing register.
+# Every port is registered next to its pin, so the inside of a port path is fixed in ps and the outside takes the
+# rest of the period (constraints/grade.tcl). Inputs get 20 ps more inside than outputs, because their hold buffers
+# cost setup at the slow corner.
 # Hold minimums come from the tree that the top builds, as the specification derives them in section
 # I/O budgets. An output holds its data at least 20 ps more than the hold uncertainty past the mean arrival,
 # and an input counts on data 15 ps past it. Across a hop the two leave 10 + 20 - 15 = 15 ps for the top's skew
 # between column clock pins and the variation on their unshared paths (5 to 7 ps), so the pins may stand up
 # to 8 ps apart. The top pads its own paths into a partition against the partition's timing view,
 # and flat timing across the hierarchy judges every hop.
-set outside_max 420
-set outside_input_max 400
+set outside_max $partition_output_outside
+set outside_input_max $partition_input_outside
 set outside_input_min 15
 set outside_output_min -20
 

@@ -173,12 +173,15 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# The control registers are delayed below the select rather than at the divider, which repair
-# may not touch and whose state is also read as data by the core logic.
-set control_root [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_mux.u_clock_join/Y]] \
-  -filter "direction == input"] {get_full_name $pin}]
+# The control registers are delayed in front of the divider, which then takes the clock some
+# 150 ps after the pin rather than at it. The reset samplers launch from the core tree into the
+# divider, and at 625 ps that path had no room left with the divider at the pin (+27.6 ps at
+# 689.6 ps, and -307 ps on the first 625 ps layout). The divider's state, read as data by the
+# core logic, then needs fewer delay cells for hold.
+set control_root [list [get_full_name $divider_clock]]
 set roots [dict create partition [list [get_full_name $root]/A] top [list [get_full_name $top_root]/A] \
   control $control_root]
+unset_dont_touch [get_cells -of_objects $divider_clock]
 for {set round 0} {$round < 16} {incr round} {
   set arrival [dict create \
     partition [expr {[mean_arrival $partition_pins] + $inside}] \
@@ -204,6 +207,7 @@ for {set round 0} {$round < 16} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+set_dont_touch [get_cells -of_objects $divider_clock]
 
 # TEST CLOCK BRANCH
 # Delay cells before the select's test input until the core clock reaches it no more than

@@ -103,8 +103,9 @@ for {set round 0} {$round < 12} {incr round} {
 # the top's other core registers and the control domain's.
 set inside [partition_inside]
 set partition_pins [get_pins u_partition_*/clk]
-set control_root_pins [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_mux.u_clock_join/Y]] \
-  -filter "direction == input"] {get_full_name $pin}]
+# The control registers are balanced in front of the divider, as in the tree stage.
+set control_root_pins [list [get_full_name [get_pins -of_objects [get_cells -filter "is_sequential == true" \
+  u_clock_divider.*] -filter "name == CLK"]]]
 set lead_cells [lead_registers]
 set control_sinks {}
 set lead_sinks {}
@@ -142,6 +143,7 @@ set partition_root [get_full_name [get_cells -filter "ref_name == BUFx16f_ASAP7_
 set top_root [get_full_name [get_cells -filter "ref_name == BUFx16f_ASAP7_75t_L" top_clock_root*]]
 # A delay cell in front of one root also moves the partitions' pins a little, so the target is
 # taken afresh in each round.
+unset_dont_touch [get_cells -of_objects [get_pins $control_root_pins]]
 for {set round 0} {$round < 16} {incr round} {
   set arrival [group_arrivals]
   set target [dict get $arrival partition]
@@ -156,16 +158,13 @@ for {set round 0} {$round < 16} {incr round} {
     }
     set master [expr {$early >= 30.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
     delay_in_front $master $pin_names eco_clock_$group
-    if {$group eq "control"} {
-      set control_root_pins [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_mux.u_clock_join/Y]] \
-        -filter "direction == input"] {get_full_name $pin}]
-    }
     incr inserted
   }
   if {$inserted == 0} {
     break
   }
 }
+set_dont_touch [get_cells -of_objects [get_pins $control_root_pins]]
 
 # The top's other core registers, those on port paths among them, share the leaves with the
 # leading ones. Each leaf's share of them takes a delay cell of its own, a copy of the leaf's

@@ -7,7 +7,7 @@ TOP_REPORT_DIR := $(TOP_DIR)/reports
 TOP_FUNC_SDC := constraints/$(TOP)/func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP)/shift.sdc
 TOP_RTL_FILES := rtl/match_pkg.sv $(sort $(filter-out rtl/match_pkg.sv,$(wildcard rtl/*.sv)))
-TOP_STAGE_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/paths.tcl $(FLOW_LIBRARY) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
+TOP_STAGE_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/paths.tcl $(FLOW_LIBRARY) $(GRADE) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 
 # PARTITION VIEWS
 # The top takes the partition's own views once all of them are written, and until then early
@@ -44,7 +44,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) STAGE_DIR=$(TOP_DIR)
 
 # EARLY PARTITION VIEWS
 $(EARLY_VIEW_DIR)/views.key: FORCE
-	@scripts/stage_key.sh $@ $(EARLY_VIEW_SOURCE) $(TOP_FLOW)/partition_views.tcl $(FUNC_SDC) \
+	@scripts/stage_key.sh $@ $(EARLY_VIEW_SOURCE) $(TOP_FLOW)/partition_views.tcl $(GRADE) $(FUNC_SDC) \
 	  -- "$(TOOL_VERSIONS)" "$(EARLY_VIEW_SOURCE)"
 
 $(EARLY_VIEW_DIR)/%.done: $(EARLY_VIEW_DIR)/views.key $(EARLY_VIEW_SOURCE)
@@ -61,7 +61,7 @@ top-views: $(PARTITION_VIEW_MARKS)
 # The partition stays a black box, timed by its slow view.
 $(TOP_DIR)/synth.key: build/platform/asap7.key $(PARTITION_VIEW_MARKS) FORCE
 	@scripts/stage_key.sh $@ build/platform/asap7.key $(SYNTH_SCRIPT) tools/tools.mk $(TOP_RTL_FILES) \
-	  $(TOP_FUNC_SDC) $(PARTITION_LEF) $(PARTITION_VIEW_DIR)/$(PARTITION)_slow.lib \
+	  $(GRADE) $(TOP_FUNC_SDC) $(PARTITION_LEF) $(PARTITION_VIEW_DIR)/$(PARTITION)_slow.lib \
 	  -- "$(TOOL_VERSIONS)" "$(SYNTH_ENV)"
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key build/platform/asap7.done $(PARTITION_VIEW_MARKS)
@@ -106,7 +106,7 @@ $(eval $(call top_stage,6_eco,5_route,$(TOP_FLOW)/eco.tcl tools/routed_repair.tc
 # PARTITION CLOCK
 # The ECO round balances the top's registers against the partitions' mean clock arrival, which
 # their views do not give, so it is read from the partition's final database.
-$(TOP_DIR)/partition_clock.txt: $(PARTITION_DIR)/6_eco.odb $(TOP_FLOW)/partition_clock.tcl $(FUNC_SDC)
+$(TOP_DIR)/partition_clock.txt: $(PARTITION_DIR)/6_eco.odb $(TOP_FLOW)/partition_clock.tcl $(GRADE) $(FUNC_SDC)
 	@mkdir -p $(TOP_LOG_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DB=$(PARTITION_DIR)/6_eco.odb PARTITION_SPEF=$(PARTITION_DIR)/6_eco.spef \
 	  PARTITION_SDC=$(FUNC_SDC) PARTITION_CLOCK=$@.partial \
@@ -180,7 +180,7 @@ top-gds: $(TOP_DIR)/6_final.gds
 # session writes one model with every launch clock and one for each clock alone, which the join
 # makes into the corner's view.
 $(TOP_DIR)/views.key: $(TOP_DIR)/6_eco.key FORCE
-	@scripts/stage_key.sh $@ $(TOP_DIR)/6_eco.key $(TOP_FLOW)/views.tcl $(TOP_FLOW)/join_views.py $(TOP_FUNC_SDC) \
+	@scripts/stage_key.sh $@ $(TOP_DIR)/6_eco.key $(TOP_FLOW)/views.tcl $(TOP_FLOW)/join_views.py $(GRADE) $(TOP_FUNC_SDC) \
 	  $(PARTITION_LIBS) -- "$(TOOL_VERSIONS)" "$(TOP_LAYOUT_ENV)"
 
 $(TOP_DIR)/views/%.done: $(TOP_DIR)/views.key $(TOP_DIR)/6_eco.odb $(PARTITION_VIEW_MARKS)

@@ -169,6 +169,30 @@ foreach cell $clock_cells {
 # The placer changes no cells, as in the partition: its own repair passes run on cells that are
 # still spreading, and the repairs below buffer the placed nets.
 global_placement -timing_driven -density $density -skip_initial_place -keep_resize_below_overflow 0
+
+# RESET GATES
+# The samplers fan out to the divider, the reset registers and the strips' copies of the core
+# reset, and the placer put the gates that join them where the far loads pulled them. On the
+# first 625 ps layout the divider's hold ran through a gate in the middle channel, 300 um from
+# both the samplers and the divider (-307 ps), and the west strip's reset through one at the
+# east edge (-54 ps). Every gate between the samplers and the registers that they feed stands
+# beside the samplers, so that each of its nets runs straight to its loads.
+set reset_gates {}
+foreach sampler $sampler_cells {
+  foreach cell [get_fanout -from [get_pins -of_objects $sampler -filter "direction == output"] -flat -only_cells] {
+    if {![get_property $cell is_sequential] && [get_full_name $cell] ni $reset_gates} {
+      lappend reset_gates [get_full_name $cell]
+    }
+  }
+}
+set x [expr {$centre + 4.0}]
+foreach name $reset_gates {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round(($clock_row_y + 2 * $row_height) * $dbu)}]
+  set x [expr {$x + 1.08}]
+}
+puts "PLACE: [llength $reset_gates] reset gates beside the samplers"
+
 foreach cell [concat $clock_cells $sampler_cells] {
   [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
 }

@@ -23,12 +23,15 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # OUTLINE
-# The core holds the synthesized cells, the macros and the taps at 62% utilization, in the
-# partition's aspect of about 180 x 125 um. Flops count at the size of their scan twins,
-# which replace them below, so the floorplan itself starts at 62%.
+# The outline stays the one that 62% utilization gave at the RTL freeze (497 rows of 3,578
+# sites, a die of 195.4 x 136.4 um), on which the top's partition places, its grid and the
+# supply pin pieces rest. The 1.6 GHz netlist holds 0.3% more cell area, which derived afresh
+# grew the die past the outline's 26,700 um2. Flops count at the size of their scan twins,
+# which replace them below. A netlist that no longer starts within 2% of 62% in the outline
+# needs the outline derived again.
 set utilization 0.62
-set aspect [expr {125.0 / 180.0}]
-set tap_distance 25.0
+set rows 497
+set sites 3578
 set core_margin 1.08
 
 set macros [masters_of fakeram7_128x64]
@@ -53,27 +56,9 @@ foreach inst [$block getInsts] {
 }
 set tap_master_db [$db findMaster $tap_master]
 set tap_area [expr {double([$tap_master_db getWidth]) * [$tap_master_db getHeight] / $dbu / $dbu}]
+set tap_distance 25.0
+set tap_total [expr {$rows * (ceil($sites * $site_width / $tap_distance) + 1) * $tap_area}]
 
-# Taps depend on the outline, so two rounds settle it.
-set tap_total 0.0
-for {set round 0} {$round < 2} {incr round} {
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-  set core_width [expr {sqrt($core_area / $aspect)}]
-  set core_height [expr {$core_area / $core_width}]
-  set rows [expr {int(ceil($core_height / $row_height))}]
-  set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 1) * $tap_area}]
-}
-
-# The two macro rows need their eight macros and four pin channels of at least 8 um.
-set least_channel 8.0
-set least_width [expr {8 * $macro_width + 4 * $least_channel}]
-if {$core_width < $least_width} {
-  puts "FLOORPLAN: core width $core_width um raised to $least_width um for the macro rows"
-  set core_width $least_width
-  set core_height [expr {$core_area / $core_width}]
-}
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 
@@ -88,9 +73,12 @@ set die_uy [expr {double([$die yMax]) / $dbu}]
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 puts [format "FLOORPLAN: cells %.0f um2, macros %.0f um2, taps about %.0f um2" $cell_area $macro_area $tap_total]
+set start_utilization [expr {($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
 puts [format "FLOORPLAN: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um, utilization %.1f%%" \
-  $core_width $core_height $rows $sites $die_ux $die_uy \
-  [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
+  $core_width $core_height $rows $sites $die_ux $die_uy [expr {100.0 * $start_utilization}]]
+if {abs($start_utilization - $utilization) > 0.02} {
+  error "FLOORPLAN: the netlist starts at [format %.1f [expr {100.0 * $start_utilization}]]% of the outline"
+}
 
 # MACROS
 # Two rows of eight along the north edge. A column holds an outer and an inner bank; the two
