@@ -17,7 +17,7 @@ set hold_uncertainty 10
 # 1.45 GHz grade (specification, section I/O budgets), 249.6 ps for an output and 269.6 ps for an
 # input (the input's hold buffers cost setup at the slow corner), and the outside takes what the
 # period leaves after the setup uncertainty. A chain hop then has the period less the uncertainty
-# and both insides for the 12 um channel, the flop's setup and the skew between its two registers
+# and both insides (setup included) for the 12 um channel and the skew between its two registers
 # (85.8 ps at 625 ps).
 set partition_output_inside 249.6
 set partition_input_inside 269.6

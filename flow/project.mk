@@ -28,7 +28,7 @@ $(eval $(call netlist_rule,$(TOP),$(TOP_DIR)))
   check-vt check-withdrawn-top check-flat-timing check-clock-tree check-ir-total signoff signoff-partition-levels \
   signoff-top-levels release signoff-run-partition signoff-run-top signoff-checks handoff handoff-partition handoff-top \
   handoff-notes handoff-pin-order handoff-pin-order-committed handoff-check handoff-check-partition handoff-check-top \
-  handoff-check-bad check-docs view-gap
+  handoff-check-bad check-docs view-gap grade-timing
 
 # CI
 test:
@@ -118,6 +118,20 @@ view-gap:
 	scripts/view_gap.py $(VIEW_GAP_DIR) $(addprefix --focus ,$(VIEW_GAP_FOCUS)) > $(VIEW_GAP_DIR)/report.txt || { cat $(VIEW_GAP_DIR)/report.txt; exit 1; }
 	cat $(VIEW_GAP_DIR)/report.txt
 
+# THE 1.45 GHZ GRADE
+# The same layouts timed at the slower grade's period: the sign-off's slack check (setup and hold
+# in both modes at every corner) at both levels, and flat timing across the hierarchy on those
+# runs. Each run writes its own folder, so the signed-off runs stay as they are.
+GRADE_PERIOD ?= 689.6
+GRADE_RUN_DIR := build/grade-runs
+grade-timing:
+	env CORE_PERIOD_PS=$(GRADE_PERIOD) signoff run signoff/$(PARTITION).toml --only slack -j $(SIGNOFF_CORES) \
+	  --out $(GRADE_RUN_DIR)/$(PARTITION)
+	env CORE_PERIOD_PS=$(GRADE_PERIOD) signoff run signoff/$(TOP).toml --only slack -j $(SIGNOFF_CORES) \
+	  --out $(GRADE_RUN_DIR)/$(TOP)
+	env CORE_PERIOD_PS=$(GRADE_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RUN_DIR=$(GRADE_RUN_DIR) \
+	  $(LAYOUT_RUN) scripts/flat_timing.tcl | tee $(GRADE_RUN_DIR)/flat_timing.txt
+
 check-ir-total:
 	scripts/check_ir_total.py $(SIGNOFF_RUN_DIR)/$(PARTITION)/report.json $(SIGNOFF_RUN_DIR)/$(TOP)/report.json
 
@@ -204,14 +218,14 @@ checks-bad-flow-reports:
 # SIGN-OFF
 # Every level is built to GDS, the partition through its ECO, and the command runs whole on the
 # partition and then on the top. The top is built in a make of its own, which then finds the
-# partition's final views. The project's own checks, the hand-off and the drop-in trial follow,
-# and every step runs even after one fails. Each run records its figures in runs/signoff.csv. The release is the same
+# partition's final views. The project's own checks, the hand-off, the drop-in trial and the
+# timing at the 1.45 GHz grade follow, and every step runs even after one fails. Each run records its figures in runs/signoff.csv. The release is the same
 # build with the release bars (make release), which compares its figures with the committed record
 # and so cannot write it.
 signoff:
 	$(MAKE) signoff-partition-levels
 	$(MAKE) signoff-top-levels TOP_PARTITION_VIEWS=final
-	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks handoff drop-in TOP_PARTITION_VIEWS=final
+	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks handoff drop-in grade-timing TOP_PARTITION_VIEWS=final
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -36,6 +36,7 @@ proc judge {label setup hold} {
 }
 
 # A partition pin is left out where the top ties it or leaves it open (the row ends of the chains).
+# Only the top's own pins count, since the partition may read its own output inside.
 proc live {pin} {
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} {
@@ -44,9 +45,10 @@ proc live {pin} {
     if {[llength [get_ports -quiet -of_objects $net]]} {
         return 1
     }
+    set inside "[get_full_name [get_cells -of_objects $pin]]/*"
     set wanted [expr {[get_property $pin direction] eq "input" ? "output" : "input"}]
     foreach other [get_pins -of_objects $net] {
-        if {[get_full_name $other] eq [get_full_name $pin]} {
+        if {[get_full_name $other] eq [get_full_name $pin] || [string match $inside [get_full_name $other]]} {
             continue
         }
         if {[string match TIE* [get_property [get_cells -of_objects $other] ref_name]]} {

@@ -52,8 +52,8 @@ set root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins [g
 # TOP TREE
 # Every other load of the clock pin hangs on a root of its own beside the pin, but for the
 # clock divider and the select's test input. The divider stands beside the pin and takes the
-# clock straight from it, so that the control clock, which comes after the divider, its buffer
-# and the select, can still meet the core clock. The test input takes it from the pin too, and
+# clock from it through the control clock's delay cells only (balance below), so that the
+# control clock, which comes after the divider, its buffer and the select, meets the core clock. The test input takes it from the pin too, and
 # is delayed below to the divided clock's arrival, so that the control registers meet the core
 # registers in shift as in function. The tree builder fills in below the top root and below
 # the select.
@@ -173,7 +173,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# The control registers are delayed in front of the divider, which then takes the clock some
+# The control registers are delayed in front of the divider, which then takes the clock about
 # 150 ps after the pin rather than at it. The reset samplers launch from the core tree into the
 # divider, and at 625 ps that path had no room left with the divider at the pin (+27.6 ps at
 # 689.6 ps, and -307 ps on the first 625 ps layout). The divider's state, read as data by the
@@ -211,9 +211,10 @@ set_dont_touch [get_cells -of_objects $divider_clock]
 
 # TEST CLOCK BRANCH
 # Delay cells before the select's test input until the core clock reaches it no more than
-# 10 ps ahead of the divided clock at the function input.
+# 10 ps ahead of the divided clock at the function input. With the divider behind the control
+# clock's delay cells the branch takes about 17 cells, and it must reach that target.
 set function_clock_input [get_pins u_clock_mux.u_function_gate/A]
-for {set round 0} {$round < 16} {incr round} {
+for {set round 0} {$round < 32} {incr round} {
   set lag [expr {[get_property $function_clock_input arrival_max_rise] - [get_property $test_clock_input arrival_max_rise]}]
   if {$lag < 10.0} {
     break
@@ -225,6 +226,9 @@ for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
 }
 puts [format "CTS: %d delay cells on the test clock branch, %.1f ps behind the divided clock" $round $lag]
+if {$lag >= 10.0} {
+  error "CTS: the test clock branch stays $lag ps ahead of the divided clock"
+}
 
 # DIVIDER STATE AS DATA
 # The divider runs ahead of the core registers by the control clock's path, so the core logic

@@ -99,13 +99,45 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 
+# A delay cell would overshoot a pair that is less than 10 ps early, so such a pair takes a
+# weaker tap buffer instead, one size at a time, while it is more than 4 ps early. The hops'
+# hold budget allows the six pins 8 ps at every corner, and the cells alone left 9.8 to 14 ps.
+set tap_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals [tap_arrivals]
+  set target [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  set weakened 0
+  foreach entry $arrivals {
+    lassign $entry tap arrival
+    set inst [$block findInst $tap]
+    set size [lsearch -exact $tap_sizes [[$inst getMaster] getName]]
+    if {$target - $arrival <= 4.0 || $size < 0 || $size == [llength $tap_sizes] - 1} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $tap_sizes [expr {$size + 1}]]]
+    incr weakened
+  }
+  if {$weakened == 0} {
+    break
+  }
+}
+set arrivals [tap_arrivals]
+set spread [expr {[tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]] - \
+  [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 1}]]}]
+puts [format "ECO: partition pins at %s ps, %.1f ps apart" \
+  [join [lmap entry $arrivals {format "%s %.1f" {*}$entry}] ", "] $spread]
+if {$spread > 8.0} {
+  error "ECO: the partition clock pins stand $spread ps apart, over 8 ps"
+}
+
 # Registers: the partitions' behind their pins, the top's core registers that take the lead,
 # the top's other core registers and the control domain's.
 set inside [partition_inside]
 set partition_pins [get_pins u_partition_*/clk]
-# The control registers are balanced in front of the divider, as in the tree stage.
-set control_root_pins [list [get_full_name [get_pins -of_objects [get_cells -filter "is_sequential == true" \
-  u_clock_divider.*] -filter "name == CLK"]]]
+# The tree stage brought the control registers level in front of the divider. What is left
+# after extraction is trimmed below the select, which moves them in function and in shift alike.
+set control_root_pins [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_mux.u_clock_join/Y]] \
+  -filter "direction == input"] {get_full_name $pin}]
 set lead_cells [lead_registers]
 set control_sinks {}
 set lead_sinks {}
@@ -143,7 +175,6 @@ set partition_root [get_full_name [get_cells -filter "ref_name == BUFx16f_ASAP7_
 set top_root [get_full_name [get_cells -filter "ref_name == BUFx16f_ASAP7_75t_L" top_clock_root*]]
 # A delay cell in front of one root also moves the partitions' pins a little, so the target is
 # taken afresh in each round.
-unset_dont_touch [get_cells -of_objects [get_pins $control_root_pins]]
 for {set round 0} {$round < 16} {incr round} {
   set arrival [group_arrivals]
   set target [dict get $arrival partition]
@@ -158,13 +189,16 @@ for {set round 0} {$round < 16} {incr round} {
     }
     set master [expr {$early >= 30.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
     delay_in_front $master $pin_names eco_clock_$group
+    if {$group eq "control"} {
+      set control_root_pins [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_mux.u_clock_join/Y]] \
+        -filter "direction == input"] {get_full_name $pin}]
+    }
     incr inserted
   }
   if {$inserted == 0} {
     break
   }
 }
-set_dont_touch [get_cells -of_objects [get_pins $control_root_pins]]
 
 # The top's other core registers, those on port paths among them, share the leaves with the
 # leading ones. Each leaf's share of them takes a delay cell of its own, a copy of the leaf's
@@ -173,8 +207,9 @@ set_dont_touch [get_cells -of_objects [get_pins $control_root_pins]]
 # every path between the two sets would then lose the reconvergence credit of the branch's
 # common part: with separate roots the tree stage found 3,500 hold misses, most of them scan
 # links and segment inputs.
-# The divider takes the clock straight from the pin, some 490 ps before the core registers, so
-# a register that feeds it keeps the lead where its path could not spare it. At the block's
+# The divider takes the clock from the pin behind the control clock's delay cells, still some
+# 300 ps before the core registers, so a register that feeds it keeps the lead where its path
+# could not spare it. At the block's
 # mean arrival the reset sample's path missed setup by 8 ps at sign-off.
 set divider_feeds {}
 set divider_cell [get_cells -filter "is_sequential == true" u_clock_divider.*]
@@ -198,9 +233,11 @@ foreach cell [get_fanin -to $divider_input -flat -only_cells -startpoints_only] 
 # partitions' included, where flat timing found the reset of the record merge 9.9 ps short into
 # state_valid at SS: its capture reference lies on a partition's branch, so none of the top tree's
 # variation comes back as reconvergence credit. A register whose path to a record or state output
-# could not spare the lead keeps it too.
+# could not spare the lead keeps it too. So does the control phase register, which stands in the
+# middle channel beside the table bridge's request registers, 174 um from its port: flat timing
+# found that output 15.8 ps short at 625 ps, where this session read it with 60 ps or more.
 set return_feeds {}
-set return_ports [get_ports {record_valid record_data* state_valid state_data* state_flow*}]
+set return_ports [get_ports {record_valid record_data* state_valid state_data* state_flow* control_phase}]
 foreach cell [get_fanin -to $return_ports -flat -only_cells -startpoints_only] {
   set pin [get_pins -quiet [get_full_name $cell]/CLK]
   set index [lsearch -exact [lmap sink $top_sinks {get_full_name $sink}] [get_full_name $pin]]
@@ -208,7 +245,7 @@ foreach cell [get_fanin -to $return_ports -flat -only_cells -startpoints_only] {
     continue
   }
   set slack [get_property [lindex [find_timing_paths -from $pin -to $return_ports -path_delay max -scenes slow] 0] slack]
-  if {$slack < $lead + 30.0} {
+  if {$slack < $lead + 30.0 || [string match u_reset_control.control_phase* [get_full_name $cell]]} {
     set top_sinks [lreplace $top_sinks $index $index]
     lappend lead_sinks $pin
     lappend return_feeds $pin
@@ -217,7 +254,7 @@ foreach cell [get_fanin -to $return_ports -flat -only_cells -startpoints_only] {
 }
 
 # A register that keeps the lead and samples or drives a port must still stand within the port
-# skew of the mean (5% of the period, 34.5 ps). The control reset's sampler led it by 35.2 ps and
+# skew of the mean (5% of the period, 31.25 ps at 625 ps). The control reset's sampler led it by 35.2 ps and
 # the record merge's reset by 37.4 ps at sign-off, so each such register takes a delay cell in
 # front of its clock pin until it leads the target by 20 ps or less.
 foreach pin [concat $divider_feeds $return_feeds] {
@@ -292,34 +329,10 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts [format "ECO: %d delay cells on the divider state's data branch, hold %.1f ps there" $round $slack]
 
-# Table bus skew: the requests from the bridge reach the outer columns over up to 450 um of
-# wire, which the sign-off extraction reads about 5% slower than this stage (23 ps on the
-# longest). A column whose request ends have less than 25 ps of setup here takes one more delay
-# cell at its tap, so long as its response ends keep 20 ps more than the requests had.
-proc column_slack {column kind} {
-  set pins {}
-  foreach row {0 3} {
-    lappend pins {*}[get_pins u_partition_[expr {$column + $row}]/table_${kind}*]
-  }
-  if {$kind eq "request"} {
-    set path [lindex [find_timing_paths -to $pins -path_delay max -corner slow] 0]
-  } else {
-    set path [lindex [find_timing_paths -from $pins -path_delay max -corner slow] 0]
-  }
-  return [get_property $path slack]
-}
-foreach tap [get_cells clock_tap_*] {
-  regexp {clock_tap_([0-2])} [get_full_name $tap] -> column
-  for {set round 0} {$round < 2} {incr round} {
-    set requests [column_slack $column request]
-    set responses [column_slack $column response]
-    puts [format "ECO: column %d, table requests %.1f ps, responses %.1f ps of setup" $column $requests $responses]
-    if {$requests >= 25.0 || $responses - $requests < 20.0} {
-      break
-    }
-    delay_in_front BUFx2_ASAP7_75t_L [list [get_full_name $tap]/A] eco_clock_tap
-  }
-}
+# The table requests to the outer columns are left to the repair below. A delay cell at a
+# column's tap once bought them setup, but it moves that column's pair of partition clock pins
+# by about 18 ps, and at 625 ps it put the pins 21.4 ps apart against the 8 ps that the hops'
+# hold budget allows (section I/O budgets of the specification).
 
 puts "ECO: $delay_count delay cells on the clock"
 foreach cell [get_cells "clock_root* clock_trunk* clock_feed_* clock_tap_* top_clock_root* clock_delay_* eco_clock_*"] {
@@ -415,10 +428,12 @@ detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 # which moved one segment input 13 ps against the hold margin. A last repair on extracted wires
 # mends such ends. Its hold margin is 10 ps, because a flat session reads the port registers'
 # hold against the block's mean arrival, and read the scan enable's path to one register 8 ps
-# worse than this stage (-0.5 ps at the fast corner in shift, with a margin of 5).
+# worse than this stage (-0.5 ps at the fast corner in shift, with a margin of 5). Its setup
+# margin is 30 ps, as in the repair above: at 625 ps, with 10 ps, this stage ended at +10.5 ps
+# and sign-off read the segment inputs into the dispatcher's buffer at -19.7 ps.
 source tools/routed_repair.tcl
 with_delay_cells {
-  repair_on_routes $platform/rcx_patterns.rules 10 10 $report_dir/6_eco.drc.rpt
+  repair_on_routes $platform/rcx_patterns.rules 30 10 $report_dir/6_eco.drc.rpt
 }
 filler_placement $fill_masters
 global_connect

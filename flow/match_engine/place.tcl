@@ -22,7 +22,7 @@ set divider_inverter [get_cells -of_objects [get_pins -of_objects [get_nets -of_
 set clock_cells [concat $divider $divider_inverter [get_cells u_clock_divider.u_clock_buffer] [get_cells u_clock_mux.*]]
 # The two reset samplers hold the divider, and their path to it is the top's longest: they
 # launch from the tree, about 470 ps after the pin at the slow corner, and the divider takes
-# the clock at the pin. They stand in the row above it.
+# the clock about 150 ps after the pin. They stand in the row above it.
 set sampler_cells [get_cells {u_reset_control.core_sample* u_reset_control.control_sample*}]
 [$block findInst [get_full_name $divider]] swapMaster [$db findMaster SDFHx4_ASAP7_75t_L]
 if {[string match INV* [get_property $divider_inverter ref_name]]} {
@@ -102,8 +102,7 @@ foreach inst [masters_of SDF*] {
     lappend control_flops $inst
   }
 }
-# The divider is clocked straight from the pin, well ahead of the core tree, so it ends its
-# chain: the flop before it shifts into it with setup to spare, and it feeds only the port.
+# The divider is clocked well ahead of the core tree, so it ends its chain: the flop before it shifts into it with setup to spare, and it feeds only the port.
 set divider_inst [$block findInst [get_full_name $divider]]
 set core_flops [lsearch -all -inline -not -exact $core_flops $divider_inst]
 # The top's chains follow the partitions' on the scan ports: the core domain's flops share all
@@ -176,8 +175,14 @@ global_placement -timing_driven -density $density -skip_initial_place -keep_resi
 # first 625 ps layout the divider's hold ran through a gate in the middle channel, 300 um from
 # both the samplers and the divider (-307 ps), and the west strip's reset through one at the
 # east edge (-54 ps). Every gate between the samplers and the registers that they feed stands
-# beside the samplers, so that each of its nets runs straight to its loads.
-set reset_gates {}
+# beside the samplers, so that each of its nets runs straight to its loads. The reset unit's
+# other registers join them, because its counters had gone to the east edge and drew the core
+# reset's gate after them. The control phase register stays where its loads put it, between
+# the table bridge's request registers in the middle channel and its port.
+set reset_gates [lmap cell [get_cells -filter "is_sequential == true" u_reset_control.*] {get_full_name $cell}]
+set reset_gates [lsearch -all -inline -not -glob $reset_gates u_reset_control.control_phase*]
+set reset_gates [lsearch -all -inline -not -glob $reset_gates u_reset_control.core_sample*]
+set reset_gates [lsearch -all -inline -not -glob $reset_gates u_reset_control.control_sample*]
 foreach sampler $sampler_cells {
   foreach cell [get_fanout -from [get_pins -of_objects $sampler -filter "direction == output"] -flat -only_cells] {
     if {![get_property $cell is_sequential] && [get_full_name $cell] ni $reset_gates} {
@@ -191,7 +196,7 @@ foreach name $reset_gates {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round(($clock_row_y + 2 * $row_height) * $dbu)}]
   set x [expr {$x + 1.08}]
 }
-puts "PLACE: [llength $reset_gates] reset gates beside the samplers"
+puts "PLACE: [llength $reset_gates] reset registers and gates beside the samplers"
 
 foreach cell [concat $clock_cells $sampler_cells] {
   [$block findInst [get_full_name $cell]] setPlacementStatus PLACED

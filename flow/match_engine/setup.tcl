@@ -58,6 +58,18 @@ proc read_stage_constraints {} {
   set_mode func
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
+  hold_open_outputs
+}
+
+# The row ends leave some partition outputs open. Repair hung chains of buffers with no load on
+# six of them at 625 ps, so their nets are held as they are.
+proc hold_open_outputs {} {
+  foreach pin [get_pins -quiet -filter "direction == output" u_partition_*/*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+      set_dont_touch $net
+    }
+  }
 }
 
 # Worst slack and total negative slack of one mode, over its scenes
