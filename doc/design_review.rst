@@ -11,7 +11,9 @@ architecture (per-macro arbitration). R16 came from the partition's first layout
 port budgets. Both changes were then reviewed by a reviewer who had only the requirements and the
 plan, which gave R17 and R18. R19 came from the partition's sign-off and changed the item hop.
 R20 to R24 came from a review of release 1.1's hop budget and partition clock feeds by a reviewer
-who had only the requirements, the plan and the change.
+who had only the requirements, the plan and the change. R25 to R27 came from a review of the 1.6 GHz grade (the budgets at
+625 ps, the clock and reset structure, no RTL change) by a reviewer who had only the
+requirements, the specification and the change, before the grade's layouts were signed off.
 
 The testbench runs are named by their ``+test=`` argument, and the seeds are those of the bench's
 run list. A run named here passes when every record and state return it checks matches the
@@ -311,3 +313,34 @@ the macro's typical-only view.
        *Partition: placed cells cut at their causes*. The feeds are not offset; the pin check
        judges what is left.
      - the clock tree check on the final layouts
+   * - R25
+     - The ECO's tap round adds an 18 ps cell to a column only when its pair is more than 10 ps
+       early, and its table bus step then delays a whole column whose table requests are short of
+       setup. With pins at 300.0, 289.6 and 290.2 ps the pins end 17.4 ps apart, and the credit hop
+       from column 2 into column 1 keeps 15 - 17.4 - 7 = -9.4 ps of hold. On the first 625 ps
+       layout the table bus step fired on column 2 and the check read 21.4 ps at SS.
+     - serious
+     - The table bus step is gone and the repair closes the table requests. A pair still more
+       than 4 ps early takes a weaker tap buffer, one size at a time, and the ECO stops with an
+       error when the pins stand more than 8 ps apart.
+     - the clock tree check at SS, TT and FF (``make check-clock-tree``); flat timing hold on
+       every hop
+   * - R26
+     - With the control clock's balance cells in front of the divider, an ECO trim there moves the
+       control registers in function only, so they stand up to 40 ps early in shift. The test
+       branch loop also stopped at its cap of 16 cells with only a message.
+     - minor
+     - The tree stage keeps the bulk delay in front of the divider. The ECO trims below the
+       select again, which moves both modes, and the test branch loop runs to 32 cells and fails
+       when the branch stays 10 ps or more ahead.
+     - the tree stage's log line for the test branch; shift hold at FF in sign-off and in flat
+       timing
+   * - R27
+     - Comments still said that the divider takes the clock at the pin, the delay in front of
+       the divider stood as 150 ps in one file and 180 ps in another, the grade file counted the
+       flop's setup in the hop's 85.8 ps where the specification counts it in the input's inside,
+       and the specification did not give the partition's frozen outline.
+     - minor
+     - The comments and the specification give one figure each (about 150 ps; setup inside the
+       input's 269.6 ps; a die of 195.372 x 136.350 um).
+     - the tree stage's and the floorplan's log lines

@@ -8,8 +8,9 @@ each flow. Software compiles the automaton into an image of up to 2,048 states a
 image into six identical partitions. The engine returns a 96-bit record for every match and, after
 the last record of each segment, the flow's updated 64-bit state.
 
-The engine runs at 1.45 GHz (``core_clk``, 689.6 ps) at the slow corner (SS, 0.63 V, 100 C) of
-ASAP7, and its AXI4-Lite control port runs at half that rate. It is one top level
+The engine runs at 1.6 GHz (``core_clk``, 625 ps) at the slow corner (SS, 0.63 V, 100 C) of
+ASAP7, and its AXI4-Lite control port runs at half that rate. The same layouts serve the
+1.45 GHz grade (689.6 ps) of releases 1.0 to 1.2 (section Speed grades). It is one top level
 (``match_engine``) over six placements of one hardened partition (``match_partition``). Port
 behaviour and every format seen outside the engine are given in *Match engine interface*.
 
@@ -521,11 +522,12 @@ three pending dashes, gives undefined boundary results for its flow but never st
 Clocks
 ======
 
-* ``core_clk`` is defined on the port ``clk`` with a period of 689.6 ps in functional mode.
+* ``core_clk`` is defined on the port ``clk`` with a period of 625 ps in functional mode. The
+  period stands once, in ``constraints/grade.tcl``, which both levels' functional constraints read.
 * ``control_clk`` is ``core_clk`` divided by two. The divider register sits in ``clock_divider``
   and drives a buffer cell instantiated in the same wrapper. The generated clock is defined on that
   cell's output, not on the register, and then passes ``clock_mux``, which selects ``clk`` while
-  ``test_mode`` is high. The period is 1379.2 ps. The mux is built from kit gates (an inverter,
+  ``test_mode`` is high. The period is 1250 ps. The mux is built from kit gates (an inverter,
   two AND2 and an OR2) rather than inferred, so that with ``test_mode`` at 0 no arc from ``clk``
   reaches the control registers and each register sees one clock per mode.
 * ``scan_clk`` is defined on ``clk`` in shift mode with a period of 10 ns. The mux then clocks the
@@ -699,6 +701,10 @@ on M5, except ``clk``, which is on M7 at the centre of the south edge. The pin o
 Partition
 ---------
 
+The partition's die is 195.372 x 136.350 um (497 rows of 3,578 sites), the outline that 62%
+utilization gave at the RTL freeze. The floorplan keeps it for later netlists and fails where a
+netlist no longer starts within 2% of 62% in it.
+
 The 16 macros (``fakeram7_128x64``, 16.72 x 21.6 um, pins on one vertical edge on M4) stand in two
 rows of eight along the partition's outer (north) edge. The two macros of a bank face each other,
 placed MY and R0, across a pin channel. A row holds four banks, and the rows and their channels take
@@ -793,8 +799,13 @@ clock pins shares one tap. The trunk buffer at the channel's centre drives one f
 each column, and each feed drives its tap. The outer feeds stand halfway to their taps and the
 middle one as far east of the centre, so every tap is reached through the same two cells over the
 same length of wire and the pins meet at every corner. A delay cell in front of a tap trims what is
-left after extraction. The divider takes the clock
-straight from the pin. The skew between the macro
+left after extraction. The divider stands beside the pin, and the delay cells that bring the
+control registers level with the core registers stand in front of its clock pin (about 150 ps
+at the slow corner) rather than below the select, and the layout's last round trims what is left
+below the select, where it moves the control registers in function and in shift alike. The reset samplers, which launch from the core
+tree into the divider, then keep most of the cycle, and the divider's state, which the core logic
+reads as data, needs fewer delay cells for hold. At 625 ps the path from the samplers into a
+divider clocked at the pin had no room left. The skew between the macro
 clock pins and the walker word registers is the one that the read cycle counts, so it gets its own
 target. The partition's tree must clock sixteen macros within its cap, and the top's tree is an
 H-tree with equal arms to the six partition pins.
@@ -813,15 +824,15 @@ I/O budgets
    * - segment inputs
      - ``core_clk``
      - 276 ps
-     - 393.6 ps
+     - 329 ps
    * - record and state outputs
      - ``core_clk``
      - 310 ps
-     - 359.6 ps
+     - 295 ps
    * - ``s_axi_`` inputs and outputs
      - ``control_clk``
      - 690 ps
-     - 669.2 ps
+     - 540 ps
    * - other inputs and outputs (resets, ``control_phase``)
      - ``core_clk``
      - 276 ps in, 310 ps out
@@ -837,12 +848,49 @@ ports are timed against ``control_clk``, and ``control_phase`` gives the master 
 Partition ports are registered next to their pins. Every input of the beat and item chains drives
 exactly one flop with no logic before it, and every output of those chains comes straight from a
 flop. The beat input register therefore loads every cycle, without a clock gate, and the item hop
-grants sending ahead instead of handshaking at the pins (interface, section Item chain). The
-partition's own constraints give every output 420 ps outside and every input 400 ps, which leaves
-249.6 ps inside an output path and 269.6 ps inside an input path, less the flop's setup. The input
-side gets the extra 20 ps because its hold buffers cost setup at the slow corner. A chain hop takes
-one inside of each kind (519.2 ps), the 12 um channel and the flop's setup within the 669.6 ps that
-the setup uncertainty leaves, so it closes with up to 140 ps of skew between its two registers. The top's table
+grants sending ahead instead of handshaking at the pins (interface, section Item chain). Because
+each port path is one flop, its port buffer and the wire to the pin, its inside is fixed in ps
+and the outside takes the rest of the period. The partition's own constraints leave 249.6 ps
+inside an output path and 269.6 ps inside an input path, setup included, as at 1.45 GHz. The
+input side gets the extra 20 ps because its hold buffers cost setup at the slow corner. At 625 ps
+that gives every output 355.4 ps outside and every input 335.4 ps:
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - 625 ps
+     - 689.6 ps
+     - note
+   * - period less the 20 ps setup uncertainty
+     - 605.0
+     - 669.6
+     -
+   * - output inside
+     - 249.6
+     - 249.6
+     - fixed
+   * - input inside, setup included
+     - 269.6
+     - 269.6
+     - fixed
+   * - output outside
+     - 355.4
+     - 420.0
+     - 605.0 - 249.6
+   * - input outside
+     - 335.4
+     - 400.0
+     - 605.0 - 269.6
+   * - left on a chain hop for the 12 um channel and the skew between its registers
+     - 85.8
+     - 150.4
+     - 605.0 - 249.6 - 269.6
+
+The hop's 85.8 ps hold the channel (about 5 ps) and a skew between the two port registers of up
+to 80 ps, against the 60 ps that the partition's tree allows and the 8 ps between partition clock
+pins. The hold minimums below do not depend on the period. The top's table
 and reset paths close the same way, and the top registers each partition's table response once
 more before the bridge, because the far partitions lie more than a cycle of wire from the south
 strip.
@@ -885,6 +933,24 @@ port registers stand to the mean (finding R17), only on the six pins and on flat
 The functional constraints hold one timing exception at the top: the multicycle path from
 ``control_reset`` to ``control_clk`` endpoints described in section Clocks.
 
+Speed grades
+============
+
+Release 1.3 closes the engine at 1.6 GHz (625 ps at SS, 0.63 V, 100 C), and releases 1.0 to 1.2
+closed it at 1.45 GHz (689.6 ps). One set of layouts serves both grades. It is built and signed
+off at 625 ps, and ``make grade-timing`` times the same layouts at 689.6 ps: setup and hold in
+both modes at every corner, at the partition, at the top and flat across the hierarchy. The
+period comes from ``CORE_PERIOD_PS`` for that run only, and the layouts are always built at the
+committed grade.
+
+Every other bar stands in ps and does not move with the grade: the top's port budgets, the
+insertion caps and skews, the partition clock pins within 8 ps, the uncertainties and derates,
+and the hold minimums. The partition's outsides follow the period, as section I/O budgets shows,
+so at 689.6 ps each outside is 64.6 ps longer and each inside is the same. The power and the IR
+drop are taken on the 1.6 GHz workload. The workload makes the same transitions per cycle at
+either clock, so its dynamic power at 1.45 GHz is 689.6/625 times lower and the 1.6 GHz figures
+bound those of the slower grade.
+
 Layers and threshold voltages
 =============================
 
@@ -909,7 +975,7 @@ word register of a walker that may sit across sixteen macros.
    * - item
      - ps
    * - period
-     - 689.6
+     - 625.0
    * - setup uncertainty
      - -20
    * - macro clock to output (218 ps, with a 10% derate for a typical-only view)
@@ -921,13 +987,13 @@ word register of a walker that may sit across sixteen macros.
    * - clock OCV
      - -28
    * - left at the slow corner
-     - about 347
+     - about 282
    * - nominal delay after the 5% data derate
-     - about 330
+     - about 268
    * - 16:1 return mux and up to 190 um of wire (estimate)
      - about 230
    * - margin
-     - about 100
+     - about 38
 
 The wire and mux estimate was made for a depth mux followed by an 8:1 return mux, which has the
 depth of the 16:1 one-hot mux that replaced them. The macro's figure rests on a typical-only
