@@ -340,6 +340,13 @@ foreach cell [get_cells "clock_root* clock_trunk* clock_feed_* clock_tap_* top_c
   [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]] setSigType CLOCK
 }
 
+# CONSTRAINTS AFTER THE BALANCE
+# The port delays count from the mean register arrival, which the balance above has moved, so
+# the constraints are read again before any repair. At 625 ps the stale reference stood 18 ps
+# before sign-off's, and the routed repair left the record inputs 9 ps short of what it read.
+read_stage_constraints
+read_spef $stage_dir/6_eco_before.spef
+
 # STALE HOLD BUFFERS
 # The tree and route stages padded hold against a tree that this round has since moved by up
 # to 60 ps, and the padding stood on shared ends of long paths: one table response carried
