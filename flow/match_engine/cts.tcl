@@ -345,6 +345,20 @@ set links 0
 for {set index 0} {$index < $core_chains} {incr index} {
   set chain [expr {$first_chain + $index}]
   set order [leaf_order [lindex $parts $index] $pin_x 0 {{} lead} $lead_groups]
+  # The chain's last flop drives its port, and a register on a port path must stand within 5%
+  # of the period of the mean (31.25 ps at 625 ps), where a leading one stood 31.4 ps ahead.
+  # The last register clocked at the mean moves to the end, so the chain takes one link from
+  # a leading register into a later one, which hold repair pads.
+  set last_mean -1
+  for {set position 0} {$position < [llength $order]} {incr position} {
+    if {![dict exists $lead_groups [[lindex $order $position] getName]]} {
+      set last_mean $position
+    }
+  }
+  if {$index < $core_chains - 1 && $last_mean >= 0 && $last_mean < [llength $order] - 1} {
+    set tail [lindex $order $last_mean]
+    set order [concat [lreplace $order $last_mean $last_mean] [list $tail]]
+  }
   if {$index == $core_chains - 1} {
     lappend order $nearest $divider_inst
   }
