@@ -28,7 +28,7 @@ $(eval $(call netlist_rule,$(TOP),$(TOP_DIR)))
   check-vt check-withdrawn-top check-flat-timing check-clock-tree check-ir-total signoff signoff-partition-levels \
   signoff-top-levels release signoff-run-partition signoff-run-top signoff-checks handoff handoff-partition handoff-top \
   handoff-notes handoff-pin-order handoff-pin-order-committed handoff-check handoff-check-partition handoff-check-top \
-  handoff-check-bad check-docs view-gap grade-timing
+  handoff-check-bad check-docs view-gap grade-timing south-wires
 
 # CI
 test:
@@ -140,7 +140,7 @@ check-ir-total:
 BAD_DIR := build/checks/bad
 CHECKS_BAD := checks-bad-withdrawn checks-bad-floorplan checks-bad-vt checks-bad-ir checks-bad-flat-timing \
   checks-bad-clock-tree checks-bad-flow-reports scan-shift-partition-bad scan-shift-top-bad fourstate-bad \
-  partition-equiv-bad checks-bad-docs mutant-proof-bad checks-bad-view-gap
+  partition-equiv-bad checks-bad-docs mutant-proof-bad checks-bad-view-gap checks-bad-south-wires
 FLAT_BAD_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_NETLIST=$(BAD_DIR)/flat_hierarchy/match_partition.v \
   TOP_NETLIST=$(BAD_DIR)/flat_hierarchy/match_engine.v PARTITION_SPEF=none TOP_SPEF=none \
   FLAT_SDC=$(BAD_DIR)/flat_hierarchy/func.sdc FLAT_MODE=func FLAT_CORNER=SS
@@ -167,6 +167,19 @@ checks-bad-view-gap:
 	! scripts/view_gap.py $(BAD_DIR)/view_gap > $(BAD_DIR)/view_gap/check.log 2>&1
 	grep -E '^FAIL TT u_partition_1/table_response_valid: hold path in one reading only' $(BAD_DIR)/view_gap/check.log
 	grep -E '^FAIL .*/flat_FF.txt:2: unreadable line' $(BAD_DIR)/view_gap/check.log
+
+# The views' check fails before any timing session, so it needs no hand-off.
+checks-bad-south-wires: build/platform/asap7.done
+	@rm -rf $(BAD_DIR)/south_wires
+	tests/cases/south_wires/make_bad_input.py $(BAD_DIR)/south_wires
+	! env SOUTH_LEF=$(BAD_DIR)/south_wires/match_engine.lef SOUTH_VIEW_DIRS=$(BAD_DIR)/south_wires/views \
+	  SOUTH_DIR=$(BAD_DIR)/south_wires/run $(SOUTH_WIRES_RUN) > $(BAD_DIR)/south_wires/check.log
+	grep -E '^FAIL slow .*/match_engine_slow.lib: south pin s_axi_awvalid has no max_transition, and the library has no default_max_transition$$' \
+	  $(BAD_DIR)/south_wires/check.log
+	grep -E '^FAIL fast .*/match_engine_fast.lib:[0-9]+: cannot read "max_capacitance : 92.16O00;"$$' \
+	  $(BAD_DIR)/south_wires/check.log
+	test "$$(grep -c '^FAIL' $(BAD_DIR)/south_wires/check.log)" -eq 2
+	test ! -e $(BAD_DIR)/south_wires/run/report.txt
 
 checks-bad-floorplan: $(PARTITION_DIR)/3_place.odb
 	tests/cases/floorplan/make_bad_input.py $(PARTITION_DIR)/3_place.def $(BAD_DIR)/floorplan/3_place.def
@@ -218,14 +231,14 @@ checks-bad-flow-reports:
 # SIGN-OFF
 # Every level is built to GDS, the partition through its ECO, and the command runs whole on the
 # partition and then on the top. The top is built in a make of its own, which then finds the
-# partition's final views. The project's own checks, the hand-off, the drop-in trial and the
+# partition's final views. The project's own checks, the hand-off, the south-edge wire report, the drop-in trial and the
 # timing at the 1.45 GHz grade follow, and every step runs even after one fails. Each run records its figures in runs/signoff.csv. The release is the same
 # build with the release bars (make release), which compares its figures with the committed record
 # and so cannot write it.
 signoff:
 	$(MAKE) signoff-partition-levels
 	$(MAKE) signoff-top-levels TOP_PARTITION_VIEWS=final
-	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks handoff drop-in grade-timing TOP_PARTITION_VIEWS=final
+	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks handoff south-wires drop-in grade-timing TOP_PARTITION_VIEWS=final
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -261,14 +274,18 @@ TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(TOP)_$(corn
 HANDOFF_NOTES := doc/integration.rst doc/interface.rst doc/state_banks.rst doc/throughput.rst
 PIN_ORDER := doc/$(TOP)_pins.txt
 
-# Arguments: level, GDS, netlist, SPEF.
+# Arguments: level, GDS, netlist, SPEF. The constraints go out with the grade file in place of
+# the line that sources it, so that they stand alone.
 define handoff_copy
 rm -rf $(HANDOFF_DIR)/$(1)
 mkdir -p $(HANDOFF_DIR)/$(1)
 cp $(2) $(HANDOFF_DIR)/$(1)/$(1).gds
 cp $(3) $(HANDOFF_DIR)/$(1)/$(1).v
 cp $(4) $(HANDOFF_DIR)/$(1)/$(1).spef
-for mode in func shift; do cp constraints/$(1)/$$mode.sdc $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; done
+for mode in func shift; do \
+  sed -e '/^source constraints\/grade.tcl$$/{r $(GRADE)' -e 'd}' constraints/$(1)/$$mode.sdc > $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; \
+done
+! grep -n 'constraints/grade.tcl' $(HANDOFF_DIR)/$(1)/$(1)_*.sdc
 endef
 
 handoff: handoff-partition handoff-top handoff-notes
@@ -364,6 +381,20 @@ handoff-check-bad: $(HANDOFF_TOP_TIMING)
 	grep -E '^FAIL slow clock insertion: rise latest' $(HANDOFF_BAD_DIR)/check.log
 	grep -E '^FAIL fast port timing: .*record_valid latest output' $(HANDOFF_BAD_DIR)/check.log
 	grep -E '^FAIL withdrawn shapes: .*fakeram_256x64' $(HANDOFF_BAD_DIR)/check.log
+
+# SOUTH-EDGE WIRES
+# The longest wire that each south pin of the top's hand-off views drives or takes unrepeated at
+# each corner, within the views' own slew and load limits, for the chip's repeater plan. The
+# signal pins are given on the layers of the drop-in trial's channel and clk on its branch layer.
+# The typical view is taken from the top's own views where the hand-off lacks it.
+SOUTH_WIRES_DIR := build/south_wires
+SOUTH_WIRES_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) SOUTH_RC=$(PLATFORM_DIR)/setRC.tcl \
+  SOUTH_SDC=constraints/$(TOP)/func.sdc SOUTH_LAYERS="M2 M4 M6" SOUTH_CLOCK_LAYER=M7 SOUTH_STEP=5 SOUTH_LONGEST=1000 \
+  sta -threads 1 -no_init -no_splash -exit scripts/south_wires.tcl
+
+south-wires:
+	env SOUTH_LEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).lef SOUTH_VIEW_DIRS="$(HANDOFF_DIR)/$(TOP) $(TOP_DIR)/views" \
+	  SOUTH_DIR=$(SOUTH_WIRES_DIR) SOUTH_SHIFT_ONLY='scan_out*' $(SOUTH_WIRES_RUN)
 
 include tools/equiv.mk
 include tools/mutant_proofs.mk

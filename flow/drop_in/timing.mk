@@ -4,7 +4,7 @@
 DROP_IN_TIMING_DIR := $(DROP_IN_DIR)/timing
 DROP_IN_TRIAL_SPEF := $(DROP_IN_DIR)/2_route.spef
 DROP_IN_JOINED_SPEF := $(DROP_IN_TIMING_DIR)/joined.spef
-DROP_IN_TIMING_FILES := flow/drop_in/timing.tcl flow/drop_in/clock_reference.tcl flow/drop_in/trial_func.sdc
+DROP_IN_TIMING_FILES := flow/drop_in/timing.tcl flow/drop_in/clock_reference.tcl flow/drop_in/trial_func.sdc $(GRADE)
 DROP_IN_CORNERS := slow typical fast
 DROP_IN_TIMING_REPORTS := $(foreach reading,view netlist,$(foreach corner,$(DROP_IN_CORNERS),\
   $(DROP_IN_TIMING_DIR)/$(reading)_$(corner).txt))

@@ -1,5 +1,8 @@
+# GRADE
+source constraints/grade.tcl
+
 # CLOCKS
-create_clock -name core_clk -period 689.6 [get_ports clk]
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # In the netlist reading each engine divides its own control clock, defined where the block's
 # constraints define it.
