@@ -4,8 +4,9 @@ Match engine integration notes
 
 The match engine (``match_engine``) is one hard block, 642.06 x 321.03 um, with six placements of
 one hardened partition (``match_partition``) inside it. The chip carries two engines, and each is
-dropped in as delivered. It runs on one clock pin (``clk``, 1.45 GHz) and divides its own 725 MHz
-control clock from it. Segments enter on the west edge, records and state returns leave on the
+dropped in as delivered. It runs on one clock pin (``clk``, 1.6 GHz, or 1.45 GHz for the slower
+grade on the same layouts) and divides its own 800 MHz control clock from it (725 MHz at
+1.45 GHz). Segments enter on the west edge, records and state returns leave on the
 east edge, and AXI4-Lite, clock, resets and scan sit on the south edge. What the ports do is given
 in *Match engine interface*, and the design behind them in *Match engine specification*.
 

@@ -5,7 +5,7 @@ Match engine interface
 The engine takes flow segments on a 256-bit valid/ready stream and returns 96-bit match records and
 64-bit state returns on two more valid/ready streams. Software loads the automaton and reads the
 event counters through an AXI4-Lite slave. Every port except ``s_axi_`` is on ``core_clk``
-(689.6 ps), and the ``s_axi_`` ports are on ``control_clk``, the core clock divided by two. The
+(625 ps, or 689.6 ps in the 1.45 GHz grade), and the ``s_axi_`` ports are on ``control_clk``, the core clock divided by two. The
 design behind these ports, and the timing budgets of each, are given in *Match engine
 specification*.
 
@@ -23,7 +23,7 @@ Top ports
    * - ``clk``
      - in
      - 1
-     - ``core_clk`` (689.6 ps) in functional mode, ``scan_clk`` (10 ns) in shift mode
+     - ``core_clk`` (625 ps) in functional mode, ``scan_clk`` (10 ns) in shift mode
    * - ``rst_n``
      - in
      - 1

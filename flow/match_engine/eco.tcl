@@ -345,6 +345,18 @@ foreach cell [get_cells "clock_root* clock_trunk* clock_feed_* clock_tap_* top_c
 # the constraints are read again before any repair. At 625 ps the stale reference stood 18 ps
 # before sign-off's, and the routed repair left the record inputs 9 ps short of what it read.
 read_stage_constraints
+
+# The chip, and flat timing, read the outputs' hold against a register inside a partition, so the
+# top tree's variation gives no reconvergence credit there, where this session's reference is a
+# top register that shares the tree. Flat timing read the state outputs 14 ps worse than this
+# session at FF (-12.9 against +1.2 ps), with 52 ps of setup to spare at SS, so their repair
+# aims 25 ps higher in both modes: a minimum output delay of -25 ps against the constraints' own
+# reference. With -15 ps flat timing still read -5.9 ps.
+foreach mode {func shift} reference [list $::core $::scan] {
+  set_mode $mode
+  set_output_delay {*}$reference -min -25 [get_ports {record_valid record_data* state_valid state_data* state_flow*}]
+}
+set_mode func
 read_spef $stage_dir/6_eco_before.spef
 
 # STALE HOLD BUFFERS
