@@ -2,8 +2,41 @@
 Release notes
 =============
 
-Release 1.2
+Release 1.3
 ===========
+
+Release 1.3 of the match engine is the commit that the README names. It closes the engine at a
+1.6 GHz grade (``core_clk`` 625 ps at SS, 0.63 V, 100 C, ``control_clk`` 1,250 ps) on the frozen RTL
+and testbench of release 1.0, and the same layouts serve the 1.45 GHz grade of releases 1.0 to 1.2
+(``make grade-timing``). Every limit of 1.2 stays. Its layouts were built from a clean clone of
+its commit with an empty build folder, and its figures are those of the runs that the README
+names.
+
+What changed
+------------
+
+* Constraints: the period stands once, in ``constraints/grade.tcl``, which both levels'
+  functional constraints and the drop-in trial read. The partition's port outsides follow the
+  period with their insides fixed (355.4 ps for outputs and 335.4 ps for inputs at 625 ps). The
+  hand-off's constraint files carry the grade in place of the line that sources it.
+* Partition: the floorplan keeps the RTL freeze's outline (195.372 x 136.350 um) rather than
+  deriving it from each netlist's area.
+* Top clock: the delay cells that bring the control registers level with the core registers
+  stand in front of the divider, which takes the clock about 150 ps after the pin; the layout's
+  last round trims below the select; the partition taps are trimmed by tap size, and no tap is
+  delayed for the table bus any more.
+* Top placement: the reset unit's registers but the control phase and the gates between the
+  reset samplers and their loads stand beside the samplers; each core scan chain ends on a
+  register clocked at the mean.
+* Top repair round: the constraints are read again after the clock balance; the repair on routes
+  aims 30 ps beyond setup; the record and state outputs' hold aims 25 ps beyond the constraints;
+  the control phase register keeps the lead into its port; open partition outputs at the row ends
+  are left alone.
+* ``make south-wires`` gives the chip the longest unrepeated wire from each south pin (below).
+
+For a chip that holds release 1.2
+---------------------------------
+
 
 Release 1.2 of the match engine is the commit that the README names. It adds ``make drop-in``,
 which places two engines in a trial outline from the hand-off alone, and mends in the block

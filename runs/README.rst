@@ -261,3 +261,73 @@ so every figure here is an estimate.
      - 3,546 um2 cells
      - 3e23107
 
+   * - ``grade_1_6``
+     - partition
+     - first 625 ps layout, sign-off slack, electrical and clocks
+     - +26.0
+     - 0
+     - +5.4
+     - not recorded
+     - not recorded
+     - not recorded
+     - fada4ee
+   * - ``grade_1_6``
+     - top
+     - constraints only, the flow's repair round
+     - -307.4
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - fada4ee, before its top changes
+   * - ``grade_1_6``
+     - top
+     - divider behind the control delay, reset gates by the samplers; sign-off slack
+     - +10.3
+     - 0
+     - +4.8
+     - not recorded
+     - not recorded
+     - not recorded
+     - fada4ee
+   * - ``grade_1_6``
+     - top
+     - sign-off slack FAIL (record inputs, stale port reference)
+     - -0.5
+     - -0.7
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 231f6f9
+   * - ``grade_1_6``
+     - top
+     - sign-off slack passing, clocks FAIL (port skew 31.4 ps)
+     - +14.0
+     - 0
+     - +8.7
+     - not recorded
+     - not recorded
+     - not recorded
+     - b6185da
+   * - ``grade_1_6``
+     - top
+     - sign-off slack and clocks passing, flat hold FAIL (-13.0 ps at FF)
+     - +20.4
+     - 0
+     - +2.5
+     - not recorded
+     - not recorded
+     - not recorded
+     - 237ce78
+   * - ``grade_1_6``
+     - top
+     - sign-off slack and clocks passing, flat timing and clock tree passing
+     - +19.7
+     - 0
+     - +2.5
+     - not recorded
+     - not recorded
+     - not recorded
+     - 6b5029d
