@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.6896,
-      "target_ns": 0.6896
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {
@@ -57,18 +57,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=directed",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=core_reset +seed=1",
-      "+test=core_reset +seed=2",
-      "+test=control_reset +seed=1",
-      "+test=joint_reset +seed=1",
-      "+test=joint_reset +seed=2",
-      "+test=reset_sweep",
-      "+test=protocol",
-      "+test=quiet"
+      "+test=workload +period_ns=0.625",
+      "+test=directed +period_ns=0.625",
+      "+test=backpressure +seed=1 +period_ns=0.625",
+      "+test=backpressure +seed=2 +period_ns=0.625",
+      "+test=core_reset +seed=1 +period_ns=0.625",
+      "+test=core_reset +seed=2 +period_ns=0.625",
+      "+test=control_reset +seed=1 +period_ns=0.625",
+      "+test=joint_reset +seed=1 +period_ns=0.625",
+      "+test=joint_reset +seed=2 +period_ns=0.625",
+      "+test=reset_sweep +period_ns=0.625",
+      "+test=protocol +period_ns=0.625",
+      "+test=quiet +period_ns=0.625"
     ]
   },
   "spec": "doc/specification.rst",

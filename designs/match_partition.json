@@ -20,8 +20,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.6896,
-      "target_ns": 0.6896
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {
@@ -51,18 +51,18 @@
     "seconds": 40,
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload",
-      "+test=directed",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=core_reset +seed=1",
-      "+test=core_reset +seed=2",
-      "+test=control_reset +seed=1",
-      "+test=joint_reset +seed=1",
-      "+test=joint_reset +seed=2",
-      "+test=reset_sweep",
-      "+test=protocol",
-      "+test=quiet"
+      "+test=workload +period_ns=0.625",
+      "+test=directed +period_ns=0.625",
+      "+test=backpressure +seed=1 +period_ns=0.625",
+      "+test=backpressure +seed=2 +period_ns=0.625",
+      "+test=core_reset +seed=1 +period_ns=0.625",
+      "+test=core_reset +seed=2 +period_ns=0.625",
+      "+test=control_reset +seed=1 +period_ns=0.625",
+      "+test=joint_reset +seed=1 +period_ns=0.625",
+      "+test=joint_reset +seed=2 +period_ns=0.625",
+      "+test=reset_sweep +period_ns=0.625",
+      "+test=protocol +period_ns=0.625",
+      "+test=quiet +period_ns=0.625"
     ]
   },
   "spec": "doc/specification.rst",

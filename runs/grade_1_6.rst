@@ -94,6 +94,21 @@ Attempts
        at every corner; top sign-off +19.7 ps setup and +2.5 ps hold, clocks check passing;
        partition clock pins 7.2, 7.6 and 7.8 ps apart at SS, TT and FF
 
+The first clean-clone sign-off of 6b5029d then failed on three counts, none of them timing:
+
+* Top equivalence, RTL check and gate-level runs: ``u_partition_3/beat_in_data[64]`` took another
+  chain's last flop (``u_table_bridge.table_request_data[48]``) instead of
+  ``u_segment_dispatcher.beat_data[320]``. The tree stage stitches the top's scan chains again, and
+  the trace back from a scan output had passed a buffer that repair had put on the last flop's
+  output for both the scan gate and the partition's beat input, so the restitch moved that
+  buffer's input. The netlists of placement and of release 1.2's tree stage proved equivalent,
+  and the tree stage failed with and without this round's changes to it. The trace now stops at a
+  net with other loads (``flow/lib/scan.tcl``).
+* Partition port budgets: ``signoff/match_partition.toml`` still held the 1.45 GHz outsides
+  (400 and 420 ps), which the sign-off holds the constraints to; they are now 335.4 and 355.4 ps.
+* Power: the workload ran the clock at the bench's default 689.6 ps. Every bench run now passes
+  ``+period_ns=0.625``, and the designs' clock entries give 625 ps.
+
 The partition kept its first 625 ps layout through every attempt: the top's changes did not
 touch it, and its rebuilds gave the same DEF.
 

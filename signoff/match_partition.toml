@@ -16,13 +16,14 @@ name = "shift"
 sdc = ["constraints/match_partition/shift.sdc"]
 
 # PORT BUDGETS
-# Every port is registered at its pin and has about 420 ps outside. The minimums hold half of the
-# 60 ps of skew that the top's tree allows between two partitions, on each side of a chain hop.
+# Every port is registered at its pin, so its inside is fixed and the outside takes the rest of the
+# 625 ps period: 335.4 ps for inputs and 355.4 ps for outputs (constraints/grade.tcl). The
+# minimums come from the top's tree, as the specification derives them in section I/O budgets.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.015, 0.400]
-output_ns = [-0.020, 0.420]
+input_ns = [0.015, 0.3354]
+output_ns = [-0.020, 0.3554]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -476,13 +476,55 @@ proc chain_tail_iterm {port} {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      foreach other [[$iterm getNet] getITerms] {
+      set net [$iterm getNet]
+      foreach other [$net getITerms] {
         if {[$other isOutputSignal] && [string match SDF* [[[$other getInst] getMaster] getName]]} {
           return $iterm
         }
       }
-      lappend queue [$iterm getNet]
+      # A net with other loads is shared with the logic, such as a buffer that repair put on the
+      # last flop's output for both the scan gate and a functional load. The way stops there, so
+      # that only the scan path is stitched again: at 625 ps the top's restitch took such a
+      # buffer's input and moved a partition's beat input onto another chain's last flop.
+      set loads 0
+      foreach other [$net getITerms] {
+        incr loads [$other isInputSignal]
+      }
+      if {$loads > 1 || [llength [$net getBTerms]]} {
+        if {[buffers_to_flop $net]} {
+          return $iterm
+        }
+        continue
+      }
+      lappend queue $net
     }
   }
   error "scan: no chain flop behind $port"
+}
+
+# Whether a net is driven by a scan flop through buffers alone.
+proc buffers_to_flop {net} {
+  for {set step 0} {$step < 16} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
 }
