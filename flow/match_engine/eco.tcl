@@ -448,11 +448,12 @@ detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 # mends such ends. Its hold margin is 10 ps, because a flat session reads the port registers'
 # hold against the block's mean arrival, and read the scan enable's path to one register 8 ps
 # worse than this stage (-0.5 ps at the fast corner in shift, with a margin of 5). Its setup
-# margin is 30 ps, as in the repair above: at 625 ps, with 10 ps, this stage ended at +10.5 ps
-# and sign-off read the segment inputs into the dispatcher's buffer at -19.7 ps.
+# margin is 15 ps. With the constraints read again after the balance, sign-off reads setup
+# about 7 ps above this stage (+36.8 against +30.2 ps at 625 ps), and a margin of 30 ps kept
+# the repair from padding the record inputs' hold in shift, which sign-off read at -0.5 ps.
 source tools/routed_repair.tcl
 with_delay_cells {
-  repair_on_routes $platform/rcx_patterns.rules 30 10 $report_dir/6_eco.drc.rpt
+  repair_on_routes $platform/rcx_patterns.rules 15 10 $report_dir/6_eco.drc.rpt
 }
 filler_placement $fill_masters
 global_connect
