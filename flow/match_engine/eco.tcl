@@ -346,15 +346,18 @@ foreach cell [get_cells "clock_root* clock_trunk* clock_feed_* clock_tap_* top_c
 # before sign-off's, and the routed repair left the record inputs 9 ps short of what it read.
 read_stage_constraints
 
-# The chip, and flat timing, read the outputs' hold against a register inside a partition, so the
-# top tree's variation gives no reconvergence credit there, where this session's reference is a
-# top register that shares the tree. Flat timing read the state outputs 14 ps worse than this
-# session at FF (-12.9 against +1.2 ps), with 52 ps of setup to spare at SS, so their repair
-# aims 25 ps higher in both modes: a minimum output delay of -25 ps against the constraints' own
-# reference. With -15 ps flat timing still read -5.9 ps.
-foreach mode {func shift} reference [list $::core $::scan] {
+# The chip, and flat timing, read the record and state outputs against a register inside a
+# partition, so the top tree's variation gives no reconvergence credit there, where this
+# session's reference is a top register that shares the tree. Flat timing read their hold at FF
+# 14 ps worse than this session and their setup at SS at least 23 ps worse, so their repair
+# aims at a window that much narrower in both modes: 25 ps more outside for setup and a minimum
+# of -15 ps for hold, against the constraints' own reference. With the hold aim alone at -25 ps
+# the hold buffers that it placed left state_valid 11.4 ps short of setup in flat timing.
+foreach mode {func shift} reference [list $::core $::scan] maximum {335 2000} {
   set_mode $mode
-  set_output_delay {*}$reference -min -25 [get_ports {record_valid record_data* state_valid state_data* state_flow*}]
+  set outputs [get_ports {record_valid record_data* state_valid state_data* state_flow*}]
+  set_output_delay {*}$reference -max $maximum $outputs
+  set_output_delay {*}$reference -min -15 $outputs
 }
 set_mode func
 read_spef $stage_dir/6_eco_before.spef
@@ -464,7 +467,9 @@ save_stage 6_eco
 write_verilog $stage_dir/6_eco.v
 
 # TIMING ON EXTRACTED WIRES
-# Extraction comes after the database is written, because it drops the router's patches.
+# Extraction comes after the database is written, because it drops the router's patches. The
+# stage's figures are read against the constraints as written, without the repair's aims.
+read_stage_constraints
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_eco.spef
 read_spef $stage_dir/6_eco.spef
