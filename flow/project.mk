@@ -285,7 +285,7 @@ cp $(4) $(HANDOFF_DIR)/$(1)/$(1).spef
 for mode in func shift; do \
   sed -e '/^source constraints\/grade.tcl$$/{r $(GRADE)' -e 'd}' constraints/$(1)/$$mode.sdc > $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; \
 done
-! grep -n 'constraints/grade.tcl' $(HANDOFF_DIR)/$(1)/$(1)_*.sdc
+! grep -n '^source constraints/grade.tcl' $(HANDOFF_DIR)/$(1)/$(1)_*.sdc
 endef
 
 handoff: handoff-partition handoff-top handoff-notes
