@@ -37,6 +37,23 @@ What changed
 For a chip that holds release 1.2
 ---------------------------------
 
+* Pins and LEF: unchanged. Both levels' abstracts give the same outline and the same signal and
+  supply pins as in 1.2, and the built pin order equals ``doc/match_engine_pins.txt``.
+* GDS: new layouts inside the same outline and pins.
+* Constraints: the period is 625 ps, and ``match_engine_func.sdc`` in the hand-off carries the
+  grade file's lines in place of the line that sources it. ``CORE_PERIOD_PS`` there gives 689.6 ps
+  for the slower grade; the port budgets in ps are those of 1.2 at both grades.
+* Port timing: the arcs move with the new layouts, so the chip must take the 1.3 views and time the
+  block again. The views serve both grades. The top's view stands 2.14 ps from its layout on one
+  arc (``segment_valid`` hold at FF), against the 2.0 ps that the hand-off check allows.
+* Clock insertion: the latest sink of the top's view at 20 ps of slew moved from 470.38 to
+  459.57 ps at SS, 362.36 to 353.57 ps at TT and 300.74 to 292.90 ps at FF. The chip's root must be
+  balanced again, on the mean arrival that ``match_engine_clock.txt`` gives.
+* Supply current: at the 1.6 GHz workload the block draws 793.4 mW at the typical corner (733.4 mW
+  at 1.45 GHz in 1.2), 1.259 A per rail at 0.63 V, and its own drop is 1.717% on VDD and 1.721% on
+  VSS at the top (2.135% and 2.132% with the partition), which leaves the chip 0.865% and 0.868%.
+  At 1.45 GHz the current is lower by the clock ratio on the dynamic part.
+
 
 Release 1.2 of the match engine is the commit that the README names. It adds ``make drop-in``,
 which places two engines in a trial outline from the hand-off alone, and mends in the block

@@ -173,6 +173,10 @@ partition's repairs add 582 cells (setup repair 969, functional hold 742, clock 
 top's table in ``runs/placed_cells_match_engine.txt`` now counts the repair round's 419 clock
 delay cells with the clock tree, where release 1.1 counted its 277 as synthesized logic.
 
+Release 1.3, at 625 ps, places 6 x 53,967 + 27,880 = 351,682 cells. The top adds 4,311 cells
+to 1.2's and each partition 746. The classes were not counted on 1.3 (``make placed-cells`` was
+not run).
+
 Five walkers would only add cells, and three cannot reach 20 bytes per cycle, so ``WALKERS`` stays at
 4. The counts in the table come from the layouts of release 1.1, which a clean build of its commit
 gives exactly.

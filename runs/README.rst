@@ -331,3 +331,23 @@ so every figure here is an estimate.
      - not recorded
      - not recorded
      - 6b5029d
+   * - ``grade_1_6``
+     - partition
+     - release run, whole sign-off with ``--record``, SIGNOFF PASS
+     - +26.0
+     - 0
+     - +5.4
+     - not recorded
+     - 0
+     - 11,078 um2 cells
+     - d7c7a4f
+   * - ``grade_1_6``
+     - top
+     - release run, whole sign-off with ``--record``, SIGNOFF PASS
+     - +11.7
+     - 0
+     - +8.9
+     - not recorded
+     - 0
+     - 3,882 um2 cells
+     - d7c7a4f

@@ -109,6 +109,69 @@ The first clean-clone sign-off of 6b5029d then failed on three counts, none of t
 * Power: the workload ran the clock at the bench's default 689.6 ps. Every bench run now passes
   ``+period_ns=0.625``, and the designs' clock entries give 625 ps.
 
+Two more layouts followed: 0802fa8 let the repair on routes aim 15 ps beyond setup, so it could pad
+the record inputs' hold in shift (sign-off had read -0.5 ps there), but its hold buffers then left
+``state_valid`` 11.4 ps short of setup in flat timing; d7c7a4f aims the record and state outputs'
+repair at the window that flat timing reads (25 ps more outside, -15 ps minimum), which passed flat
+timing (+8.1 ps setup, +3.5 ps hold) and the top's sign-off slack check (+11.7 ps, +8.9 ps).
+
+The release run
+---------------
+
+A clean clone of d7c7a4f with an empty build folder ran ``make signoff`` on 15 threads (layout at
+4, sign-off at 8) in 5,270 s. Both levels ended in SIGNOFF PASS at 625 ps with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS match_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS match_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS
+   CLOCK TREE PASS
+   SOUTH WIRES PASS
+   ROUTE CHECK PASS
+   POWER CHECK PASS
+   DROP-IN TIMING PASS: 0 failures
+   GDS CHECK PASS (0 failures)
+
+The hand-off step stopped on its own guard for the standalone constraint files, which had matched
+the grade file's name in a comment. With the guard mended (1c25c5a) ``make handoff`` ran again on
+the same build: the partition passed (largest difference 1.11 ps), and the top failed on one arc,
+``segment_valid`` hold at FF, 217.20 ps in the view against 215.06 ps in the layout. That miss is
+open. ``make release`` was not run.
+
+.. list-table:: Worst slack, release 1.2 at 689.6 ps against release 1.3
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - 1.2 at 689.6 ps
+     - 1.3 at 625 ps
+     - 1.3 at 689.6 ps
+   * - partition setup at SS
+     - +30.0
+     - +26.0
+     - +39.8
+   * - partition hold at FF
+     - +5.6
+     - +5.4
+     - +5.4
+   * - top setup at SS
+     - +7.5
+     - +11.7
+     - +76.3
+   * - top hold at FF
+     - +10.4
+     - +8.9
+     - +8.9
+   * - flat setup at SS
+     - +7.7
+     - +8.1
+     - +73.1
+   * - flat hold at FF
+     - +3.7
+     - +2.9
+     - +2.9
+
 The partition kept its first 625 ps layout through every attempt: the top's changes did not
 touch it, and its rebuilds gave the same DEF.
 
