@@ -10,10 +10,10 @@ grade on the same layouts) and divides its own 800 MHz control clock from it (72
 east edge, and AXI4-Lite, clock, resets and scan sit on the south edge. What the ports do is given
 in *Match engine interface*, and the design behind them in *Match engine specification*.
 
-Unless a line names another run, the figures below come from ``make signoff`` in a clean clone of
-release 1.2 (code of commit c0658c0): the hand-off check, the clock tree check, the drop sum and
-the drop-in trial on that run. They must be read again from the same places after each new
-layout.
+Unless a line names another run, the figures below come from the release 1.3 run named in the
+README, which is ``make signoff`` in a clean clone: the hand-off check, the clock tree check, the
+drop sum and the drop-in trial on that run. They must be read again from the same places after
+each new layout.
 
 Two engines on one chip
 =======================
@@ -69,10 +69,46 @@ signal pin out, joins the supplies, times the interface and merges the GDS
 * No chip cell may stand in the channel, except the repeaters below, nor within 5.2 um in front of
   the side-pin spans, so that the chip's router reaches each pin straight from outside.
 * The south-edge nets must be repeated in the channel. Unrepeated, the trial's wires of up to
-  320 um and 85 fF broke the views' own slew limit of 320 ps at 278 of the 544 south pins (up to
-  897 ps at SS) and left the resets, the scan inputs, ``control_phase`` and the AXI4-Lite inputs
-  no room at SS. The chip's AXI4-Lite master, reset and scan controllers stand at the channel's
-  ends or the nets get repeaters within its 14 um.
+  about 330 um and 84.5 fF (its routed DEF and extracted parasitics) broke the views' own slew or load limit (320 ps of slew) at 275 of the
+  544 south pins. Release 1.2 read up to 897 ps of slew at SS on those wires, and the release 1.3
+  run gives no such figure. Over both readings 392 checks of the south ports left no room, 352 of
+  them at SS, where the resets, the scan inputs, ``control_phase`` and the AXI4-Lite inputs and
+  outputs all ran short. The chip's AXI4-Lite master, reset and scan controllers stand at the
+  channel's ends or the nets get repeaters within its 14 um.
+* ``make south-wires`` gives the longest unrepeated wire that each south pin drives or takes
+  within the views' slew and load limits, with a BUFx2 driving each input and 4 fF at the end of
+  each output (``build/south_wires/report.txt``). A chip wire within the figure of the shortest
+  pin below needs no repeater for the views' limits. The ``scan_out`` pins are constant in
+  functional mode (``scan_en`` low), so the views carry no transition table for them and the
+  report does not judge them.
+
+  .. list-table:: Longest unrepeated wire of the shortest limiting pin, in um
+     :header-rows: 1
+     :widths: 13 22 22 22 21
+
+     * - corner
+       - M2
+       - M4
+       - M6
+       - ``clk`` on M7
+     * - SS
+       - 135 (scan inputs)
+       - 170 (scan inputs, ``scan_en``, ``s_axi_bready``)
+       - 200 (every input)
+       - 195
+     * - TT
+       - 145 (``control_phase``, AXI4-Lite read data and responses)
+       - 210 (scan inputs)
+       - 265 (scan inputs)
+       - 260
+     * - FF
+       - 150 (``control_phase``, AXI4-Lite read data and responses)
+       - 225 (``control_phase``, AXI4-Lite read data and responses)
+       - 300 (AXI4-Lite read data and responses, scan inputs)
+       - 290
+
+  Every limit is slew. The AXI4-Lite ready and valid outputs reach furthest (155 um on M2,
+  235 um on M4 and 320 um on M6 at SS).
 
 The clock root
 --------------
@@ -82,7 +118,7 @@ budget. The views give only the latest and earliest sink, so the hand-off carrie
 ``match_engine_clock.txt``, by corner, clock and clk slew, without derates, over the top's
 registers as the top's constraints count them. The trial's root is one point in the middle of the
 channel, level with both ``clk`` pins, with a straight M7 branch of 7.02 um to each and a BUFx4
-driving it, so each pin sees about the slew that the block was closed at (49.6 ps at SS). The
+driving it, so each pin sees about the slew that the block was closed at (60.5 ps at SS). The
 two engines' means then differ by 0.00 ps at every corner.
 
 .. list-table:: Sink arrival in the trial through the views, from the root (``runs/drop_in.rst``)
@@ -95,20 +131,20 @@ two engines' means then differ by 0.00 ps at every corner.
      - mean
      - latest
    * - SS
-     - 49.6 ps
-     - 19.4 ps
-     - 454.5 ps
-     - 499.7 ps
+     - 60.50 ps
+     - 155.93 ps
+     - 451.39 ps
+     - 494.28 ps
    * - TT
-     - 32.0 ps
-     - 12.7 ps
-     - 340.5 ps
-     - 378.9 ps
+     - 39.59 ps
+     - 111.91 ps
+     - 340.56 ps
+     - 374.35 ps
    * - FF
-     - 23.0 ps
-     - 9.4 ps
-     - 276.1 ps
-     - 311.2 ps
+     - 29.04 ps
+     - 86.46 ps
+     - 278.18 ps
+     - 306.68 ps
 
 Interface slack in the trial
 ----------------------------
@@ -116,7 +152,7 @@ Interface slack in the trial
 The trial timed every port with the budgets of the requirements at its own pins, against each
 engine's mean arrival, on the views and on the netlist with both engines' parasitics. The slack
 is the room left for the chip's wiring beyond the trial's. On the west and east edges the two
-readings agree within 0.92 ps. The worst slack through the views is:
+readings agree within 1.60 ps. The worst slack through the views is:
 
 .. list-table::
    :header-rows: 1
@@ -127,26 +163,27 @@ readings agree within 0.92 ps. The worst slack through the views is:
      - TT setup / hold
      - FF setup / hold
    * - segment inputs
-     - 63.0 / 97.8 ps
-     - 158.8 / 69.3 ps
-     - 205.6 / 50.2 ps
+     - 48.00 / 73.74 ps
+     - 126.96 / 51.41 ps
+     - 166.27 / 29.88 ps
    * - ``record_ready``, ``state_ready``
-     - 70.3 / 90.1 ps
-     - 162.2 / 58.2 ps
-     - 200.0 / 41.8 ps
+     - 49.75 / 62.37 ps
+     - 121.60 / 41.33 ps
+     - 156.59 / 30.67 ps
    * - ``segment_ready``
-     - 90.8 / 90.3 ps
-     - 164.9 / 59.9 ps
-     - 207.4 / 42.3 ps
+     - 61.51 / 98.88 ps
+     - 126.03 / 63.37 ps
+     - 164.04 / 43.64 ps
    * - records and state returns
-     - 44.3 / 63.1 ps
-     - 128.0 / 40.1 ps
-     - 174.5 / 26.1 ps
+     - 48.58 / 87.13 ps
+     - 116.82 / 60.75 ps
+     - 157.23 / 40.40 ps
 
 The south-edge ports are given in ``runs/drop_in.rst`` with their unrepeated channel wires. The
 views' output tables hold loads of 0.15, 5.76, 46.08 and 92.16 fF, and between those points they
-are linear, so a net above 5.76 fF is read a few picoseconds apart from the netlist (up to 5.36 ps
-at 85 fF). A chip that repeats its nets close to the pins stays near the tables' points.
+are linear, so a net above 5.76 fF is read a few picoseconds apart from the netlist (up to
+4.81 ps at SS on the AXI4-Lite outputs). A chip that repeats its nets close to the pins stays near
+the tables' points.
 
 Supply
 ------
@@ -247,8 +284,8 @@ register and macro clock pin with a macro's own insertion from its view. The che
 Liberty table at the same slews and load. Both sides come from the same layout and the same timing
 engine, so what is left is the tables' linear interpolation between their points and the
 difference between the view session's own extraction and the final parasitics. That came to at
-most 0.72 ps at the partition in release 1.2 (1.99 ps in 1.1, before each input's first cell stood at its pin). We allow 2.0 ps, which is 0.3% of the period and a tenth of the
-setup uncertainty.
+most 1.11 ps at the partition in release 1.3 (1.99 ps in 1.1, before each input's first cell stood
+at its pin). We allow 2.0 ps, which is 0.3% of the period and a tenth of the setup uncertainty.
 
 ``make handoff-check-bad`` runs the check on a copy of the top's views with one fault of each kind
 (``tests/cases/handoff/make_bad_input.py``) and fails unless each is reported: a port of the wrong
@@ -256,7 +293,12 @@ width in the netlist, a pin of the wrong direction, a signal pin on M8, two pins
 slow view's insertion 40 ps short, an output 25 ps later in the layout than in its view, and an
 instance of a withdrawn shape.
 
-.. list-table:: Hand-off check on the release 1.2 build
+In the release 1.3 run ``make handoff`` stopped before the check, on a test of the partition's
+constraint files that took the grade file's name in a comment for the line that sources it. That
+test now looks for the line alone, and the figures below are from ``make handoff`` run again on
+the same build.
+
+.. list-table:: Hand-off check on the release 1.3 build
    :header-rows: 1
    :widths: 34 33 33
 
@@ -273,14 +315,22 @@ instance of a withdrawn shape.
      -
      - 798 pins agree
    * - port timing, every corner
-     - 2,168 arcs, at most 0.72 ps apart
-     - 1,294 arcs, at most 0.92 ps apart
+     - 2,168 arcs, at most 1.11 ps apart
+     - 1,294 arcs, at most 0.83 ps apart at SS and TT. Fails at FF on ``segment_valid`` hold
+       (217.20 ps in the view, 215.06 ps in the layout, 2.14 ps apart)
    * - clock insertion, every corner
      - pass
      - pass
    * - withdrawn shapes
      - none
      - none
+   * - result
+     - pass
+     - fail
+
+The top's check fails, so that run wrote no ``manifest.txt``. At FF the top's view asks 2.14 ps
+more hold at ``segment_valid`` than its layout does, which is past the 2.0 ps that the check
+allows.
 
 Five AXI4-Lite outputs (``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
 ``s_axi_rvalid``) are launched by ``control_clk`` registers and by the control reset register on
@@ -296,16 +346,17 @@ Clock
 The clock root enters at ``clk`` on M7 in the centre of the south edge. The top's tree runs up an
 M7 trunk to the middle channel, where each column's pair of partition clock pins shares one tap,
 reached through a feed buffer over the same length of wire as the others. The six partition pins
-meet within 8 ps at every corner (4.8 to 5.7 ps in release 1.2), which the partitions' hold
-budgets count on.
-The divider takes the clock straight from the pin, and ``control_clk`` follows the divider register,
-its buffer and the test clock mux.
+meet within 8 ps at every corner (2.1 ps at SS, 3.4 ps at TT and 5.5 ps at FF in release 1.3),
+which the partitions' hold budgets count on.
+The divider takes the clock from the pin through the delay cells that bring the control
+registers level with the core registers (about 150 ps at SS), and ``control_clk`` follows the
+divider register, its buffer and the test clock mux.
 
 The insertion caps are there to balance the block with its neighbours on the chip's root.
 The clock tree check across the hierarchy (``make check-clock-tree``, without derates, with the
 constraints' BUFx2 driving ``clk``) reads:
 
-.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release 1.2 run
+.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release 1.3 run
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -316,37 +367,38 @@ constraints' BUFx2 driving ``clk``) reads:
      - FF
    * - ``core_clk``, latest sink
      - 650 ps
-     - 504.5 ps
-     - 385.0 ps
-     - 318.0 ps
+     - 493.2 ps
+     - 377.6 ps
+     - 313.6 ps
    * - ``control_clk``, latest sink
      - 765 ps
-     - 450.6 ps
-     - 325.7 ps
-     - 253.5 ps
+     - 458.8 ps
+     - 327.6 ps
+     - 252.1 ps
    * - ``core_clk`` skew across the block
      - 120 ps
-     - 68.8 ps
-     - 58.2 ps
-     - 52.5 ps
+     - 62.0 ps
+     - 52.3 ps
+     - 47.8 ps
    * - partition, pin to latest sink
      - 380 ps
-     - 267.2 ps
-     - 200.3 ps
-     - 163.0 ps
+     - 264.1 ps
+     - 195.9 ps
+     - 157.8 ps
    * - skew within a partition
      - 60 ps
-     - 46.5 ps
-     - 36.9 ps
-     - 35.8 ps
+     - 34.2 ps
+     - 28.3 ps
+     - 26.8 ps
 
 The top's Liberty gives the insertion as a function of the slew at ``clk``, and the chip reads it
-there. At 20 ps of slew the latest sink is at 470.38 ps (SS), 362.36 ps (TT) and 300.74 ps (FF) for
-a rising clock (447.88, 338.91 and 281.49 ps in release 1.1). The clock tree check reads more because its BUFx2 driver adds its own delay and
-slew. The earliest sink of the view, 0.24 ps at SS, is the divider's register next to the pin,
-which the clock tree check counts as part of ``control_clk``'s tree. The partition's own Liberty
-gives 269.40 ps (SS), 202.61 ps (TT) and 164.66 ps (FF) from its pin at 20 ps. These view figures
-rest on the macro's typical-only view.
+there. At 20 ps of slew the latest sink is at 459.57 ps (SS), 353.57 ps (TT) and 292.90 ps (FF)
+for a rising clock. The clock tree check reads more because its BUFx2 driver adds its own delay
+and slew. The earliest sink of the view is at 123.97 ps (SS). No register takes the clock at the
+pin any more, since the divider's register stands behind its delay cells, and the clock tree
+check leaves that register out of its sinks. The partition's own Liberty gives 265.44 ps (SS),
+197.86 ps (TT) and 159.78 ps (FF) from its pin at 20 ps. These view figures rest on the macro's
+typical-only view.
 
 The 785 top registers that launch beats and table requests into the partitions are clocked about
 30 ps ahead of the partitions' mean register arrival. Every other top register is brought to the
@@ -358,6 +410,13 @@ Port budgets
 The constraints give every port delay against the mean arrival of its clock over all the block's
 registers, those of the partitions included, because the chip balances the block on its mean sink
 arrival. The chip times its side of each port from that point.
+
+The views, the clock insertion and the port budgets below are given in ps and serve both speed
+grades. At 1.45 GHz (689.6 ps) each port path has 64.6 ps more of the period inside the block
+(129.2 ps on the ``control_clk`` ports), and the outside budgets stay as they are. ``make
+grade-timing`` times the same layouts at 689.6 ps. In the release 1.3 run the slack checks of the
+partition and the top and flat timing across the hierarchy passed in both modes at every corner,
+with flat timing at 73.1 ps of setup at SS and 2.9 ps of hold at FF (shift mode) at worst.
 
 .. list-table:: Port budgets (outside the block)
    :header-rows: 1
@@ -537,7 +596,7 @@ The static IR-drop limit of 3% per rail is shared between the levels: 0.5% to th
 (``scripts/bump_sources.py``). A chip grid that feeds the block more sparsely than that must be
 checked again. The SRAM current is taken as 2.0 mW per macro, 192 mW for the 96 macros.
 
-.. list-table:: Static drop, release runs (``runs/ir_total.txt``)
+.. list-table:: Static drop, release 1.3 run (``runs/ir_total.txt``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -547,21 +606,21 @@ checked again. The SRAM current is taken as 2.0 mW per macro, 192 mW for the 96 
      - sum
      - left for the chip
    * - VDD
-     - 0.406%
-     - 1.615%
-     - 2.020%
-     - 0.980%
+     - 0.418%
+     - 1.717%
+     - 2.135%
+     - 0.865%
    * - VSS
-     - 0.415%
-     - 1.383%
-     - 1.798%
-     - 1.202%
+     - 0.412%
+     - 1.721%
+     - 2.132%
+     - 0.868%
 
-The top uses 1.615% and 1.383% of its 2.5%. At the workload the block draws 733.4 mW at the typical
-corner, 119.2 mW of it in each partition. At 0.63 V that is 1.164 A per rail, about 19.7 mA on
-each of the 59 VDD straps, so the chip's 0.980% on VDD is 6.17 mV. The partition's LEF writes each M6 supply strap as 5.4 um
-pieces, one for each of the top's M7 straps, so that a drop analysis above it draws the partition's
-current where the straps take it.
+The top uses 1.717% and 1.721% of its 2.5%. At the 1.6 GHz workload the block draws 793.4 mW at
+the typical corner, 128.7 mW of it in each partition. At 0.63 V that is 1.259 A per rail, about
+21.3 mA on each of the 59 VDD straps, so the chip's 0.865% on VDD is 5.45 mV. The partition's LEF
+writes each M6 supply strap as 5.4 um pieces, one for each of the top's M7 straps, so that a drop
+analysis above it draws the partition's current where the straps take it.
 
 Layers
 ======
@@ -588,7 +647,7 @@ What the views estimate
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted
   no device.
 * The DRC deck ran on a sample of windows, 56 of 280 in the partition and 429 of 2,145 at the top
-  in the last runs, and left out the rules that stock blocks break.
+  in the release 1.3 run, and left out the rules that stock blocks break.
 * The Liberty views hold the block's timing at the functional mode only. Shift mode is timed by
   the netlist, the parasitics and ``match_engine_shift.sdc``.
 * The insertion and port figures above were read in the drop-in trial, which holds no chip logic:
