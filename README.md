@@ -11,8 +11,9 @@ a withdrawn 256-word memory.
 
 ![Routed top level](runs/match_engine_routed.png)
 
-**Release 1.3 is the code of commit d7c7a4f**, and the commits after it add only run records and
-documents. A clean clone of d7c7a4f with an empty build folder ran `make signoff` (every level
+**Release 1.3 is the code of commit d7c7a4f**, and the commits after it add run records,
+documents and one mended guard in the hand-off step (1c25c5a, which no stage or sign-off step
+reads). A clean clone of d7c7a4f with an empty build folder ran `make signoff` (every level
 rebuilt to GDS with its ECO round, the whole sign-off at the partition and then at the top with
 `--record`, the project's own checks, the hand-off, the south-edge wire report, the drop-in trial
 and the 1.45 GHz timing run) on a machine with 15 threads, with the layout steps pinned at 4
