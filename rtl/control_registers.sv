@@ -129,6 +129,7 @@ module control_registers (
   logic [31:0] table_data_low_next;
   logic [31:0] table_read_high_next;
   logic        last_error_next;
+  logic        write_complete_next;
 
   always_comb begin
     state_next = state;
@@ -252,6 +253,10 @@ module control_registers (
     end
   end
 
+  // A held access closes the other channels from the edge that takes its last transfer, because
+  // state_next only leaves IDLE one edge later, when write_go or read_go acts.
+  assign write_complete_next = write_address_held_next && write_data_held_next;
+
   // STATE REGISTERS
   always_ff @(posedge clock) begin
     if (control_reset) begin
@@ -276,9 +281,9 @@ module control_registers (
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
       read_address_held <= read_address_held_next;
-      awready <= state_next == IDLE && !write_address_held_next;
-      wready <= state_next == IDLE && !write_data_held_next;
-      arready <= state_next == IDLE && !read_address_held_next;
+      awready <= state_next == IDLE && !write_address_held_next && !read_address_held_next;
+      wready <= state_next == IDLE && !write_data_held_next && !read_address_held_next;
+      arready <= state_next == IDLE && !read_address_held_next && !write_complete_next;
       bvalid <= bvalid_next;
       rvalid <= rvalid_next;
       table_request <= table_request_next;
