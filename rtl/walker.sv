@@ -150,7 +150,10 @@ module walker
 
   assign prepare_load = !ring[1].loaded && head_valid[prepare_lane];
   assign prepare_state_next = ring[1].loaded ? ring[1].state : head_header[prepare_lane][STATE_BITS-1:0];
-  assign prepare_beat_end = {1'b0, ring[1].position[4:0]} + 6'd1 == head_bytes[prepare_lane];
+  // A beat also ends at its byte 31, and a count of 0 ends it at its first byte, so that a count
+  // outside 1 to 32 still ends the segment and frees the slot.
+  assign prepare_beat_end = {1'b0, ring[1].position[4:0]} + 6'd1 >= head_bytes[prepare_lane]
+                            || &ring[1].position[4:0];
   assign prepare_byte = head_byte[prepare_lane];
   assign prepare_terminator = prepare_byte == 8'h09 || prepare_byte == 8'h0A || prepare_byte == 8'h0D
                               || prepare_byte == 8'h20 || prepare_byte == 8'h22 || prepare_byte == 8'h3B;
