@@ -419,11 +419,13 @@ these steps in order. The reference model follows them exactly, except for timin
    the state return after any keyword record. The reference model moves it only when the turn has
    made two records. The items and their order are the same, and only the turn count differs.
 
-A beat slot is credited when its last byte is consumed. A turn makes at most two items (a keyword
-record and a boundary record, or a record and the state return). Each walker's item queue holds
-eight entries, and a context whose walker queue has fewer than two free entries at the start of its
-turn does nothing in that turn. The record fields are given in *Match engine interface*, section
-Records.
+A beat slot is credited when its last byte is consumed. A beat ends at its byte
+``segment_bytes - 1`` or at its byte 31, whichever comes first, so a count above 32 gives 32 bytes
+and a count of 0 gives one byte, and the segment still ends with its state return. A turn makes at
+most two items (a keyword record and a boundary record, or a record and the state return). Each
+walker's item queue holds eight entries, and a context whose walker queue has fewer than two free
+entries at the start of its turn does nothing in that turn. The record fields are given in *Match
+engine interface*, section Records.
 
 Macro arbitration
 -----------------
