@@ -183,7 +183,8 @@ Records
      - reserved, 0
 
 The offset of a keyword record is that of the byte that entered the state. The offset of a boundary
-record (kinds 1 to 3) is that of the byte that ended the string. The depth of a keyword record is
+record (kinds 1 to 3) is that of the byte that ended the string, which for kind 1 is the CR or LF
+of the delimiter line, after any padding blanks. The depth of a keyword record is
 the stack depth when the keyword is emitted, that is after the bytes before it and before the byte
 of the turn that emits it. The rules that make records are
 given in *Match engine specification*, sections Turn rules and Boundary unit.
@@ -212,7 +213,8 @@ The header of a segment's first beat and the data of its state return have this 
    * - [13:11]
      - stack depth, 0 to 4
    * - [15:14]
-     - hash mode: 0 none, 1 delimiter string, 2 parameter value
+     - hash mode: 0 none, 1 delimiter string, 2 parameter value, 3 delimiter string with a held
+       match
    * - [24:16]
      - running hash
    * - [33:25]
@@ -224,20 +226,21 @@ The header of a segment's first beat and the data of its state return have this 
    * - [60:52]
      - stack entry 3
    * - [62:61]
-     - pending dashes, 0 to 2 (delimiter mode)
+     - pending dashes, 0 to 2 (mode 1), or the held level (mode 3)
    * - [63]
-     - in quotes (parameter mode)
+     - in quotes (mode 2), blank flag (mode 1), or the held close flag (mode 3)
 
-Fields out of use are zero: the stack entries at and above the depth, the running hash when the
-mode is none, the pending dashes outside the delimiter mode and the quote flag outside the
-parameter mode, so a state return has one encoding. A header that breaks this, or has mode 3, a
-depth above 4 or three pending dashes, gives undefined boundary results for the flow but never
+Fields out of use are zero: the stack entries at and above the depth, the running hash in mode 0,
+bits [63:61] in mode 0 and bits [62:61] in mode 2 and in mode 1 with the blank flag set, so a state
+return has one encoding. A header that breaks this, or has a depth above 4, three pending dashes or
+mode 3 with a level at or above the depth, gives undefined boundary results for the flow but never
 stops the engine.
 
-A boundary is stored as a 9-bit hash of its raw bytes. The hash of a string is built byte by byte
-as ``H(h, b) = rotl9(h, 2) ^ {1'b0, b}``, starting from 0, so the empty string hashes to 0. The stack
-holds up to four open boundaries, with entry 0 the outermost and the entries below the depth in
-use.
+A boundary is stored as a 9-bit hash of its raw bytes. The hash of a string is built byte by byte,
+starting from 0, as ``H(h, b) = x`` when ``x`` is not 0 and ``H(h, b) = 1`` when it is, with
+``x = rotl9(h, 2) ^ {1'b0, b}``. Only the empty string hashes to 0, and every entry in use lies
+between 1 and 511. The stack holds up to four open boundaries, with entry 0 the outermost and the
+entries below the depth in use.
 
 * A boundary parameter pushes its hash and gives a record of kind 2 with the new depth.
 * A fifth boundary, with the stack at depth 4, gives a record of kind 3 with its hash and depth 4,
@@ -246,8 +249,9 @@ use.
   the depth at the matched level, and any other leaves it one above the matched level.
 
 A line that starts with CR LF and two dashes but is not a boundary matches one of ``d`` open
-entries with a probability of about ``d/512``, 0.8% at ``d = 4``. The rules of both hash modes are
-given in *Match engine specification*, section Boundary unit.
+entries with a probability of about ``d/510``, 0.8% at ``d = 4``, because the hash of a long
+string takes the value 1 twice as often as each other value and is never 0. The rules of both
+hash modes are given in *Match engine specification*, section Boundary unit.
 
 control_phase
 =============

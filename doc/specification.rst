@@ -489,39 +489,55 @@ Boundary unit
 =============
 
 Each walker has one boundary unit, which holds the boundary state of each of its four lanes (the
-hash mode, the running hash, the stack of up to four open boundaries and the small flags of the two
+hash mode, the running hash, the stack of up to four open boundaries and the small fields of the
 modes). The layout, the hash function and the false-match rate are given in *Match engine
 interface*, section Saved state. The unit takes the raw bytes that the walker consumes and the
 events of step 3. An event is ignored while a hash is in progress (hash mode not none).
 
+No hash step gives 0, so only the empty string hashes to 0. A value or string is therefore empty
+exactly when its hash is 0, in both modes.
+
 A parameter event starts the parameter mode with the hash and the quote flag at 0.
 
-* A first byte ``"`` while the hash is 0 sets the quote flag and is not hashed.
+* A ``"`` as the value's first byte sets the quote flag and is not hashed. A later ``"`` outside
+  quotes is hashed like any other byte.
 * In quotes, ``"``, CR or LF ends the value, and other bytes are hashed.
 * Outside quotes, CR, LF, ``;``, space or tab ends the value, and other bytes are hashed.
-* At the end of the value a hash of 0 counts as empty and nothing happens. Otherwise the hash is
-  pushed when the stack holds fewer than four entries, with a record of kind 2 (boundary opened).
-  A full stack gives an overflow record of kind 3 and no push. The mode returns to none.
+* At the end of an empty value nothing happens. Otherwise the hash is pushed when the stack holds
+  fewer than four entries, with a record of kind 2 (boundary opened). A full stack gives an
+  overflow record of kind 3 and no push. The mode returns to none.
 
 A delimiter event starts the delimiter mode with the hash and the count of pending dashes at 0.
+The string runs to the end of its line. A blank (space or tab) inside it is hashed like any other
+byte, as in a quoted value, and blanks just before the CR or LF are transport padding, which is
+not part of the string (RFC 2046, section 5.1.1).
 
 * A dash raises the pending count up to 2. A dash with two pending hashes one dash, and the count
   stays 2.
-* CR, LF, space or tab ends the string. The string is a close delimiter when two dashes are
-  pending, and otherwise the pending dashes are hashed in. The stack is searched from the top
-  entry (depth - 1) down to entry 0 for the hash. The first match at level ``k`` gives a record of
-  kind 1 (delimiter) and leaves the depth at ``k`` for a close delimiter and ``k + 1`` otherwise.
-  No match, or an empty stack, gives no record. The mode returns to none.
-* Any other byte hashes the pending dashes in, then the byte, and clears the pending count.
+* CR or LF ends the string. The string is a close delimiter when two dashes are pending, and
+  otherwise the pending dashes are hashed in. The stack is searched from the top entry
+  (depth - 1) down to entry 0 for the hash. The first match at level ``k`` gives a record of kind 1
+  (delimiter) and leaves the depth at ``k`` for a close delimiter and ``k + 1`` otherwise. No match,
+  an empty string or an empty stack gives no record. The mode returns to none.
+* The first blank of a run (a blank in mode 1 with the blank flag clear) makes the same search as
+  a CR would, changes nothing in the stack and holds the result. A match is held as mode 3 with its level and close flag, and no
+  match as mode 1 with the blank flag set. The pending dashes are then hashed in, then the blank.
+* A further blank is hashed in and keeps the held result. A CR or LF after the blanks ends the
+  string with the held result, as if it had come in place of the first blank.
+* Any other byte drops the held result and returns to mode 1 with the blank flag clear. A dash is
+  counted as above. Any other byte hashes the pending dashes in, then the byte, and clears the
+  pending count.
+
+The unit sees one byte of a context per turn, so a blank cannot be known as padding until the line
+ends. The held result takes three bits, where the hash before the blanks would take nine, and so
+fits the saved state beside the running hash.
 
 Holding the last two dashes back lets a close delimiter (the boundary followed by two dashes) hash
 the same as the boundary, while dashes inside a boundary hash in their place.
 
-Fields of the boundary state that are out of use are zero: the stack entries at and above the
-depth (a match that lowers the depth clears them), the running hash when the mode is none, the
-pending dashes outside the delimiter mode and the quote flag outside the parameter mode. A saved
-state therefore has one encoding. A header that breaks this, or has mode 3, a depth above 4 or
-three pending dashes, gives undefined boundary results for its flow but never stops the engine.
+Fields of the boundary state that are out of use are zero, as *Match engine interface*, section
+Saved state, lists them, so a saved state has one encoding. A header that breaks this gives
+undefined boundary results for its flow but never stops the engine.
 
 Clocks
 ======
