@@ -10,7 +10,8 @@ FILTER_ADDRESS = 0x810
 FILTER_ENTRIES = 8
 
 KEYWORD, DELIMITER_MATCH, BOUNDARY_OPENED, BOUNDARY_OVERFLOW = 0, 1, 2, 3
-MODE_NONE, MODE_DELIMITER, MODE_PARAMETER = 0, 1, 2
+MODE_NONE, MODE_DELIMITER, MODE_PARAMETER, MODE_HELD = 0, 1, 2, 3
+BLANKS = (SPACE, TAB)
 STACK_DEPTH = 4
 
 
@@ -21,7 +22,9 @@ def fold(byte):
 
 
 def hash_step(value, byte):
-    return (((value << 2) | (value >> 7)) & 0x1FF) ^ byte
+    # a step that would give 0 gives 1, so only the empty string hashes to 0
+    mixed = (((value << 2) | (value >> 7)) & 0x1FF) ^ byte
+    return mixed if mixed else 1
 
 
 def hash_string(text):
@@ -58,15 +61,22 @@ class Boundary:
         self.mode = saved >> 14 & 3
         self.value = saved >> 16 & 0x1FF
         self.stack = [saved >> (25 + 9 * k) & 0x1FF for k in range(STACK_DEPTH)]
-        self.dashes = saved >> 61 & 3
-        self.quoted = saved >> 63 & 1
+        low = saved >> 61 & 3
+        flag = saved >> 63 & 1
+        self.dashes = low if self.mode == MODE_DELIMITER else 0
+        self.blanks = flag if self.mode == MODE_DELIMITER else 0
+        self.quoted = flag if self.mode == MODE_PARAMETER else 0
+        self.level = low if self.mode == MODE_HELD else 0
+        self.close = flag if self.mode == MODE_HELD else 0
 
     def pack(self, state):
         # fields out of use are kept at zero so that saved states compare exactly
         saved = state | self.depth << 11 | self.mode << 14 | self.value << 16
         for k in range(STACK_DEPTH):
             saved |= self.stack[k] << (25 + 9 * k)
-        return saved | self.dashes << 61 | self.quoted << 63
+        low = self.dashes | self.level
+        flag = self.blanks | self.quoted | self.close
+        return saved | low << 61 | flag << 63
 
     def event(self, delimiter, parameter):
         if self.mode != MODE_NONE:
@@ -75,15 +85,38 @@ class Boundary:
             self.mode = MODE_DELIMITER
         elif parameter:
             self.mode = MODE_PARAMETER
+        self._clear()
+
+    def _clear(self):
         self.value = 0
         self.dashes = 0
+        self.blanks = 0
         self.quoted = 0
+        self.level = 0
+        self.close = 0
 
     def _end(self):
         self.mode = MODE_NONE
-        self.value = 0
-        self.dashes = 0
-        self.quoted = 0
+        self._clear()
+
+    def _search(self):
+        """The stack search of a delimiter string that ends here; returns (level, close) or None."""
+        close = int(self.dashes == 2)
+        value = self.value
+        if not close:
+            for _ in range(self.dashes):
+                value = hash_step(value, DASH)
+        for level in range(self.depth - 1, -1, -1):
+            if self.stack[level] == value:
+                return level, close
+        return None
+
+    def _match(self, level, close):
+        value = self.stack[level]
+        self.depth = level if close else level + 1
+        for k in range(self.depth, STACK_DEPTH):
+            self.stack[k] = 0
+        return (DELIMITER_MATCH, value, self.depth, level, close)
 
     def byte(self, b):
         """Process one raw byte; returns (kind, hash, depth, level, close) or None."""
@@ -108,26 +141,41 @@ class Boundary:
                 return (BOUNDARY_OPENED, value, self.depth, 0, 0)
             return (BOUNDARY_OVERFLOW, value, self.depth, 0, 0)
 
-        if self.mode == MODE_DELIMITER:
+        if self.mode in (MODE_DELIMITER, MODE_HELD):
+            # line end: the result held at the first blank of a trailing run, or a search now
+            if b in (CR, LF):
+                if self.mode == MODE_HELD:
+                    found = (self.level, self.close)
+                elif self.blanks:
+                    found = None
+                else:
+                    found = self._search()
+                self._end()
+                return self._match(*found) if found else None
+
+            # blanks are padding only if the line ends after them
+            if b in BLANKS:
+                if self.mode == MODE_DELIMITER and not self.blanks:
+                    found = self._search()
+                    for _ in range(self.dashes):
+                        self.value = hash_step(self.value, DASH)
+                    self.dashes = 0
+                    if found:
+                        self.mode = MODE_HELD
+                        self.level, self.close = found
+                    else:
+                        self.blanks = 1
+                self.value = hash_step(self.value, b)
+                return None
+
+            # any other byte continues the string
+            self.mode = MODE_DELIMITER
+            self.blanks = self.level = self.close = 0
             if b == DASH:
                 if self.dashes < 2:
                     self.dashes += 1
                 else:
                     self.value = hash_step(self.value, DASH)
-                return None
-            if b in (CR, LF, SPACE, TAB):
-                close = int(self.dashes == 2)
-                value = self.value
-                if not close:
-                    for _ in range(self.dashes):
-                        value = hash_step(value, DASH)
-                self._end()
-                for level in range(self.depth - 1, -1, -1):
-                    if self.stack[level] == value:
-                        self.depth = level if close else level + 1
-                        for k in range(self.depth, STACK_DEPTH):
-                            self.stack[k] = 0
-                        return (DELIMITER_MATCH, value, self.depth, level, close)
                 return None
             for _ in range(self.dashes):
                 self.value = hash_step(self.value, DASH)
@@ -394,11 +442,22 @@ def _parameter_scan(text, start, stop):
 
 
 def _delimiter_scan(text, start, stop):
-    """Scan a delimiter string from start; returns (terminator or None, string)."""
+    """Scan a delimiter line from start; returns (terminator or None, string)."""
     for position in range(start, stop):
-        if text[position] in (CR, LF, SPACE, TAB):
+        if text[position] in (CR, LF):
             return position, text[start:position]
     return None, text[start:stop]
+
+
+def _delimiter_search(string, stack):
+    """Level and close flag of the open boundary that a delimiter line matches, or None."""
+    string = string.rstrip(b" \t")
+    close = string.endswith(b"--")
+    value = hash_string(string[:-2] if close else string)
+    for level in range(len(stack) - 1, -1, -1):
+        if stack[level] == value:
+            return level, int(close), value
+    return None
 
 
 class Oracle:
@@ -466,14 +525,11 @@ class Oracle:
                     else:
                         boundary_events[end] = (BOUNDARY_OVERFLOW, value, len(stack), 0, 0)
             else:
-                string = text[start:end]
-                close = string.endswith(b"--")
-                value = hash_string(string[:-2] if close else string)
-                for level in range(len(stack) - 1, -1, -1):
-                    if stack[level] == value:
-                        del stack[level if close else level + 1:]
-                        boundary_events[end] = (DELIMITER_MATCH, value, len(stack), level, int(close))
-                        break
+                found = _delimiter_search(text[start:end], stack)
+                if found:
+                    level, close, value = found
+                    del stack[level if close else level + 1:]
+                    boundary_events[end] = (DELIMITER_MATCH, value, len(stack), level, close)
             history.append((end, list(stack)))
 
         def stack_before(position):
@@ -496,7 +552,7 @@ class Oracle:
                                      self.longest_prefix(folded, position + 1),
                                      len(stack_before(position + 1))))
             stack = stack_before(cut)
-            mode, value, dashes, quoted = MODE_NONE, 0, 0, 0
+            mode, value, dashes, quoted, blanks, level, close = MODE_NONE, 0, 0, 0, 0, 0, 0
             for kind, start, end in tokens:
                 if start <= cut and (end is None or end >= cut):
                     if kind == "parameter":
@@ -505,8 +561,17 @@ class Oracle:
                     else:
                         mode = MODE_DELIMITER
                         partial = _delimiter_scan(text, start, cut)[1]
-                        dashes = min(2, len(partial) - len(partial.rstrip(b"-")))
-                        value = hash_string(partial[:len(partial) - dashes])
+                        if partial[-1:] in (b" ", b"\t"):
+                            value = hash_string(partial)
+                            found = _delimiter_search(partial, stack)
+                            if found:
+                                mode = MODE_HELD
+                                level, close, _ = found
+                            else:
+                                blanks = 1
+                        else:
+                            dashes = min(2, len(partial) - len(partial.rstrip(b"-")))
+                            value = hash_string(partial[:len(partial) - dashes])
                     break
             results.append({
                 "events": expected,
@@ -517,6 +582,9 @@ class Oracle:
                 "hash": value,
                 "dashes": dashes,
                 "quoted": quoted,
+                "blanks": blanks,
+                "level": level,
+                "close": close,
             })
             begin = cut
         return results

@@ -102,6 +102,9 @@ def compare(entries, keywords, lists, flows, label, quiet=False):
             "hash": boundary.value,
             "dashes": boundary.dashes,
             "quoted": boundary.quoted,
+            "blanks": boundary.blanks,
+            "level": boundary.level,
+            "close": boundary.close,
         }
         want_fields = {k: want[k] for k in fields}
         if state_item[0] != "state" or state_item[1] != flow or fields != want_fields:
@@ -125,7 +128,7 @@ def random_keywords(rng):
 
 
 def random_text(rng, keywords, length):
-    boundaries = ["b1", "--b2", "----=_P", "q-", "Z9", "zz--zz"]
+    boundaries = ["b1", "--b2", "----=_P", "q-", "Z9", "zz--zz", "h0C", "s b", "s  b", "t\tb", " c", "d --"]
     pieces = []
     while sum(len(p) for p in pieces) < length:
         pick = rng.random()
@@ -139,7 +142,7 @@ def random_text(rng, keywords, length):
                           + rng.choice(["\r\n", ";", " ", "\t", ""]))
         elif pick < 0.5:
             pieces.append("\r\n--" + rng.choice(boundaries) + rng.choice(["", "--", "-", "---"])
-                          + rng.choice(["\r\n", " ", "\t", "x"]))
+                          + rng.choice(["\r\n", " ", "\t", "x", " \t \r\n", "  x"]))
         else:
             pieces.append("".join(rng.choice("abcdxyzRE-:;=\" \t\r\n") for _ in range(rng.randint(1, 12))))
     return "".join(pieces).encode("latin-1")[:length]
