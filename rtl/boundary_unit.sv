@@ -25,6 +25,7 @@ module boundary_unit
   localparam logic [1:0] MODE_NONE = 2'd0;
   localparam logic [1:0] MODE_DELIMITER = 2'd1;
   localparam logic [1:0] MODE_PARAMETER = 2'd2;
+  localparam logic [1:0] MODE_HELD = 2'd3;
 
   localparam logic [1:0] KIND_DELIMITER = 2'd1;
   localparam logic [1:0] KIND_OPENED = 2'd2;
@@ -38,8 +39,11 @@ module boundary_unit
   localparam logic [7:0] CHAR_DASH = 8'h2D;
   localparam logic [7:0] CHAR_SEMICOLON = 8'h3B;
 
+  // A step that would give 0 gives 1 instead, so only the empty string hashes to 0.
   function automatic logic [8:0] hash_step(input logic [8:0] hash, input logic [7:0] value);
-    hash_step = {hash[6:0], hash[8:7]} ^ {1'b0, value};
+    logic [8:0] mixed;
+    mixed = {hash[6:0], hash[8:7]} ^ {1'b0, value};
+    hash_step = {mixed[8:1], mixed[0] | ~|mixed[8:1]};
   endfunction
 
   // CONTEXT RING
@@ -49,8 +53,8 @@ module boundary_unit
   logic [1:0] mode [LANES];
   logic [8:0] hash [LANES];
   logic [8:0] stack [LANES][4];
-  logic [1:0] pending [LANES];
-  logic       quoted [LANES];
+  logic [1:0] pending [LANES];  // pending dashes, or the held level
+  logic       flag [LANES];     // in quotes, in blanks, or the held close
 
   // CURRENT STATE OF THE CONTEXT
   logic [2:0] depth_now;
@@ -58,7 +62,7 @@ module boundary_unit
   logic [8:0] hash_now;
   logic [8:0] stack_now [4];
   logic [1:0] pending_now;
-  logic       quoted_now;
+  logic       flag_now;
 
   always_comb begin
     if (load) begin
@@ -70,14 +74,14 @@ module boundary_unit
       stack_now[2] = load_state[40:32];
       stack_now[3] = load_state[49:41];
       pending_now = load_state[51:50];
-      quoted_now = load_state[52];
+      flag_now = load_state[52];
     end else begin
       depth_now = depth[LANES-1];
       mode_now = mode[LANES-1];
       hash_now = hash[LANES-1];
       stack_now = stack[LANES-1];
       pending_now = pending[LANES-1];
-      quoted_now = quoted[LANES-1];
+      flag_now = flag[LANES-1];
     end
   end
 
@@ -87,23 +91,38 @@ module boundary_unit
   logic [1:0] mode_started;
   logic [8:0] hash_started;
   logic [1:0] pending_started;
-  logic       quoted_started;
+  logic       flag_started;
 
   always_comb begin
     mode_started = mode_now;
     hash_started = hash_now;
     pending_started = pending_now;
-    quoted_started = quoted_now;
+    flag_started = flag_now;
     if (mode_now == MODE_NONE && event_delimiter) begin
       mode_started = MODE_DELIMITER;
       hash_started = 9'd0;
       pending_started = 2'd0;
+      flag_started = 1'b0;
     end else if (mode_now == MODE_NONE && event_parameter) begin
       mode_started = MODE_PARAMETER;
       hash_started = 9'd0;
-      quoted_started = 1'b0;
+      pending_started = 2'd0;
+      flag_started = 1'b0;
     end
   end
+
+  // FIELDS BY MODE
+  // An event only starts a mode from none, with these fields at 0, so they are
+  // decoded from the current state to keep the events off the search.
+  logic       delimiter_mode;
+  logic       held;
+  logic       quoted;
+  logic [1:0] dashes;
+
+  assign delimiter_mode = mode_started == MODE_DELIMITER || mode_started == MODE_HELD;
+  assign held = mode_now == MODE_HELD;
+  assign quoted = mode_now == MODE_PARAMETER && flag_now;
+  assign dashes = mode_now == MODE_DELIMITER ? pending_now : 2'd0;
 
   // BYTE CLASSES
   logic is_dash;
@@ -119,50 +138,65 @@ module boundary_unit
   assign is_semicolon = byte_value == CHAR_SEMICOLON;
 
   // HASH CANDIDATES
+  logic [8:0] mixed_one_dash;
   logic [8:0] hash_one_dash;
   logic [8:0] hash_two_dashes;
   logic [8:0] hash_dashed;
   logic [8:0] hash_with_byte;
 
+  assign mixed_one_dash = {hash_now[6:0], hash_now[8:7]} ^ {1'b0, CHAR_DASH};
   assign hash_one_dash = hash_step(hash_started, CHAR_DASH);
   assign hash_two_dashes = hash_step(hash_one_dash, CHAR_DASH);
 
   always_comb begin
-    case (pending_started)
+    case (dashes)
       2'd1: hash_dashed = hash_one_dash;
       2'd2: hash_dashed = hash_two_dashes;
       default: hash_dashed = hash_started;
     endcase
   end
 
-  assign hash_with_byte = hash_step(mode_started == MODE_DELIMITER ? hash_dashed : hash_started, byte_value);
+  assign hash_with_byte = hash_step(hash_dashed, byte_value);
 
   // STRING ENDS
-  logic delimiter_end;
+  // A blank on a delimiter line is padding only when the line ends after it. The first
+  // blank of a run therefore searches the stack as a line end would, and the result is
+  // held (mode 3) until a CR or LF uses it or another byte drops it.
+  logic line_end;
+  logic first_blank;
   logic parameter_end;
   logic close;
   logic [8:0] delimiter_hash;
 
-  assign delimiter_end = byte_valid && mode_started == MODE_DELIMITER && (is_line_end || is_blank);
+  assign line_end = byte_valid && delimiter_mode && is_line_end;
+  assign first_blank = byte_valid && mode_started == MODE_DELIMITER && !flag_started && is_blank;
   assign parameter_end = byte_valid && mode_started == MODE_PARAMETER
-                         && (quoted_started ? is_quote || is_line_end : is_line_end || is_blank || is_semicolon);
-  assign close = pending_started == 2'd2;
-  assign delimiter_hash = pending_started == 2'd1 ? hash_one_dash : hash_started;
+                         && (quoted ? is_quote || is_line_end : is_line_end || is_blank || is_semicolon);
+  assign close = held ? flag_now : dashes == 2'd2;
+  assign delimiter_hash = held ? stack_now[pending_now] : dashes == 2'd1 ? hash_one_dash : hash_started;
 
   // STACK SEARCH
   // Both hash candidates are compared at once and picked afterwards, to keep the
-  // compare off the end of the pending-dash logic.
+  // compare off the end of the pending-dash logic. An entry in use is never 0, so the
+  // dashed compare takes the step before its zero fix-up and checks that case apart,
+  // and a string started in this cycle is empty and searched for nothing, which keeps
+  // the events off the compare. A held result stands in for the search.
+  logic       searching;
   logic [3:0] level_match;
   logic       level_found;
   logic [1:0] level;
+
+  assign searching = mode_now == MODE_DELIMITER && !flag_now;
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_search
     logic plain_match;
     logic dashed_match;
 
-    assign plain_match = stack_now[entry] == hash_started;
-    assign dashed_match = stack_now[entry] == hash_one_dash;
-    assign level_match[entry] = depth_now > entry && (pending_started == 2'd1 ? dashed_match : plain_match);
+    assign plain_match = stack_now[entry] == hash_now;
+    assign dashed_match = stack_now[entry] == mixed_one_dash
+                          || stack_now[entry] == 9'd1 && mixed_one_dash == 9'd0;
+    assign level_match[entry] = held ? pending_now == entry
+                                     : searching && depth_now > entry && (dashes == 2'd1 ? dashed_match : plain_match);
   end
 
   always_comb begin
@@ -182,7 +216,7 @@ module boundary_unit
   logic [8:0] hash_next;
   logic [8:0] stack_next [4];
   logic [1:0] pending_next;
-  logic       quoted_next;
+  logic       flag_next;
 
   always_comb begin
     depth_next = depth_now;
@@ -190,7 +224,7 @@ module boundary_unit
     hash_next = hash_started;
     stack_next = stack_now;
     pending_next = pending_started;
-    quoted_next = quoted_started;
+    flag_next = flag_started;
     record_valid = 1'b0;
     record_kind = KIND_DELIMITER;
     record_hash = 9'd0;
@@ -198,11 +232,12 @@ module boundary_unit
     record_level = 2'd0;
     record_close = 1'b0;
 
-    if (byte_valid && mode_started == MODE_DELIMITER) begin
-      if (delimiter_end) begin
+    if (byte_valid && delimiter_mode) begin
+      if (line_end) begin
         hash_next = 9'd0;
         mode_next = MODE_NONE;
         pending_next = 2'd0;
+        flag_next = 1'b0;
         if (level_found) begin
           depth_next = close ? {1'b0, level} : {1'b0, level} + 3'd1;
           record_valid = 1'b1;
@@ -216,13 +251,24 @@ module boundary_unit
             end
           end
         end
-      end else if (is_dash && pending_started != 2'd2) begin
-        pending_next = pending_started + 2'd1;
+      end else if (first_blank) begin
+        hash_next = hash_with_byte;
+        mode_next = level_found ? MODE_HELD : MODE_DELIMITER;
+        pending_next = level_found ? level : 2'd0;
+        flag_next = level_found ? close : 1'b1;
+      end else if (is_blank) begin
+        hash_next = hash_with_byte;
+      end else if (is_dash && dashes != 2'd2) begin
+        mode_next = MODE_DELIMITER;
+        pending_next = dashes + 2'd1;
+        flag_next = 1'b0;
       end else if (is_dash) begin
         hash_next = hash_one_dash;
       end else begin
         hash_next = hash_with_byte;
+        mode_next = MODE_DELIMITER;
         pending_next = 2'd0;
+        flag_next = 1'b0;
       end
     end
 
@@ -230,7 +276,7 @@ module boundary_unit
       if (parameter_end) begin
         mode_next = MODE_NONE;
         hash_next = 9'd0;
-        quoted_next = 1'b0;
+        flag_next = 1'b0;
         if (hash_started != 9'd0) begin
           record_valid = 1'b1;
           record_hash = hash_started;
@@ -243,15 +289,15 @@ module boundary_unit
           end
           record_depth = depth_next;
         end
-      end else if (!quoted_started && is_quote && hash_started == 9'd0) begin
-        quoted_next = 1'b1;
+      end else if (!quoted && is_quote && hash_started == 9'd0) begin
+        flag_next = 1'b1;
       end else begin
         hash_next = hash_with_byte;
       end
     end
   end
 
-  assign next_state = {quoted_next, pending_next,
+  assign next_state = {flag_next, pending_next,
                        stack_next[3], stack_next[2], stack_next[1], stack_next[0],
                        hash_next, mode_next, depth_next};
 
@@ -262,18 +308,18 @@ module boundary_unit
         depth[index] <= 3'd0;
         mode[index] <= MODE_NONE;
         pending[index] <= 2'd0;
-        quoted[index] <= 1'b0;
+        flag[index] <= 1'b0;
       end
     end else begin
       depth[0] <= depth_next;
       mode[0] <= mode_next;
       pending[0] <= pending_next;
-      quoted[0] <= quoted_next;
+      flag[0] <= flag_next;
       for (int index = 1; index < LANES; index++) begin
         depth[index] <= depth[index-1];
         mode[index] <= mode[index-1];
         pending[index] <= pending[index-1];
-        quoted[index] <= quoted[index-1];
+        flag[index] <= flag[index-1];
       end
     end
   end
