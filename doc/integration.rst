@@ -538,11 +538,11 @@ be released in any order.
      - Also holds the divider, so it is the power-up reset.
 
 At power-up, and after a scan test, we assert both resets for at least 64 core cycles, release them
-and then wait until ``STATUS[1]`` reads 0 before the first table access. A table access in the
-first cycles after ``rst_n`` rises finds the core still in its internal reset and ends with
-SLVERR. ``segment_ready`` stays low until every partition is out of reset. After a core reset alone
-the sender resends the segments that had no state return, each with its flow's previous state, and
-starts with a first beat.
+and then wait until ``STATUS[1]`` reads 0 before the first table access or read of
+``DROPPED_BEATS``. An access made earlier can end with SLVERR (*Match engine interface*, section
+AXI4-Lite registers). ``segment_ready`` stays low until the core is out of reset. After a core
+reset alone the sender resends the segments that had no state return, each with its flow's
+previous state, and starts with a first beat.
 
 Table load
 ==========

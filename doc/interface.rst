@@ -117,6 +117,12 @@ Top ports
      -
      - read data channel
 
+The segment, record and state ports are streams as in AXI4-Stream. A transfer takes place at a
+rising edge of ``clk`` at which valid and ready are both high. Once valid is raised, it stays high
+and the data stay unchanged until the transfer, and ready may change at any edge. The engine keeps
+this on the record and state ports, and the sender keeps it on the segment port, except at a core
+reset (section Resets).
+
 The slave has no ``awprot`` or ``arprot``. Bit ``12p + c`` of ``scan_in`` and ``scan_out`` is chain
 ``c`` of partition ``p`` (``p`` from 0 to 5, ``c`` from 0 to 11). Bits 72 to 74 are the top's
 core-domain chains and bit 75 its control-domain chain. Partition ``p`` is ``3 x row + column``
@@ -283,11 +289,14 @@ The registers are 32 bits wide at byte offsets on ``control_clk``.
      - ``DROPPED_BEATS``
      - RO
      - beats dropped by the dispatcher (a 32-bit core-domain counter that wraps, cleared by a core
-       reset)
+       reset). A dropped beat is counted at the core edge after it reaches the head of the
+       dispatcher's input buffer, which is the edge after its transfer unless beats taken before it
+       still wait there.
    * - 0x0010
      - ``TABLE_ADDRESS``
      - RW
-     - [11:0] partition word address, [18:16] partition for readback (0 to 5)
+     - [11:0] partition word address, [18:16] partition for readback (0 to 5). The other bits
+       read 0 and ignore writes.
    * - 0x0014
      - ``TABLE_DATA_LOW``
      - RW
@@ -296,7 +305,7 @@ The registers are 32 bits wide at byte offsets on ``control_clk``.
      - ``TABLE_DATA_HIGH``
      - WO
      - a write broadcasts {high, low} to ``TABLE_ADDRESS[11:0]`` in all six partitions, then adds 1
-       to ``TABLE_ADDRESS[11:0]`` if the write ended with OKAY
+       to ``TABLE_ADDRESS[11:0]`` if the write ended with OKAY. A read returns 0 with OKAY.
    * - 0x001C
      - ``TABLE_READ_LOW``
      - RO
@@ -305,35 +314,52 @@ The registers are 32 bits wide at byte offsets on ``control_clk``.
    * - 0x0020
      - ``TABLE_READ_HIGH``
      - RO
-     - high half of the last readback
+     - high half of the last readback that ended with OKAY
    * - other
      -
      -
-     - read 0 with OKAY, write ignored with OKAY
+     - read 0 with OKAY, write ignored
 
 The macro has no write mask, so a table word is written whole. Software writes the low half to
 ``TABLE_DATA_LOW`` and then the high half to ``TABLE_DATA_HIGH``, which starts the broadcast. The
 address steps by one after each broadcast, so an image loads as a stream of pairs after one
 ``TABLE_ADDRESS`` write.
 
-* A write whose ``wstrb`` is not 4'hF completes with SLVERR and changes nothing. A write to a
-  read-only register is ignored with OKAY.
+* Only the offsets in the table decode, compared on all 16 address bits. Every other address is
+  "other", unaligned ones such as 0x0001 or 0x0011 included.
+* A write whose ``wstrb`` is not 4'hF completes with SLVERR at every address and changes nothing.
+  It starts no table access, so a ``TABLE_DATA_HIGH`` write with a partial strobe leaves the
+  tables, ``TABLE_ADDRESS`` and ``STATUS[2]`` as they are. A write with the full strobe to a
+  read-only register or to another address is ignored with OKAY.
 * The B response of a ``TABLE_DATA_HIGH`` write comes when all six partitions have answered.
 * The R response of a ``TABLE_READ_LOW`` read comes when the selected partition has answered. A
-  readback partition above 5 gives SLVERR.
-* One table access is open at a time. The slave takes no new AW, W or AR while an access is open.
-* When a complete write (AW and W) and a read are both held, the write goes first.
-* ``STATUS[0]`` is high while a table access is open. A single master cannot read it then, because
-  no read is taken while an access is open, so it reads 0 in practice and exists for debug.
+  readback partition above 5 gives SLVERR. A readback that ends with SLVERR returns data 0.
+* ``s_axi_bvalid`` or ``s_axi_rvalid`` of a table access rises at most 50 core cycles after the
+  control edge that takes its last transfer (*Match engine specification*, section Minimum
+  lengths, derives the bound).
+* An access, to a register or a table, is open from the control edge that takes its last transfer
+  (its AR, or the later of its AW and W) until its B or R is accepted. The slave takes no AW, W or
+  AR while an access is open.
+* When a complete write (AW and W) and a read are both held, which happens only when their last
+  transfers are taken at one edge, the write goes first. A read starts at the control edge after
+  the one that takes its AR, or, behind a write, at the control edge after the one that accepts
+  the write's B. It reads ``STATUS`` and ``DROPPED_BEATS`` as they stand at that edge.
+* ``STATUS[0]`` is high while a table access waits for the core side. No read is taken then, so a
+  single master reads it as 0, and it exists for debug.
 * ``STATUS[1]`` is high while the core is in its internal reset, which ends at the sixth core edge
   after ``rst_n`` rises.
 * ``STATUS[2]`` is set by a table access that ends with SLVERR (a readback partition above 5
   included) and cleared by one that ends with OKAY. Register accesses leave it alone.
-* A read of ``DROPPED_BEATS`` while the core is in reset completes with SLVERR and data 0.
-* A table access that starts while the core is in reset, or that a core reset cuts, completes with
-  SLVERR. A cut write may leave the word different between partitions, and software writes it
-  again. An access in the first cycle after ``rst_n`` rises still finds the core in reset and gets
-  SLVERR.
+* After a core reset, software waits for ``STATUS[1]`` to read 0 before a table access or a read
+  of ``DROPPED_BEATS``. A read of ``DROPPED_BEATS`` that starts while the core is in its
+  internal reset (``STATUS[1]`` high) completes with SLVERR and data 0.
+* A core reset ends every table access that it meets with SLVERR. A write that the core side had
+  already sent to the partitions may have landed in some of them and not in others, and software
+  writes it again. An access whose last transfer is taken at a core edge at which ``rst_n`` is
+  low, or at the first edge at which it is high again, completes with SLVERR and writes nothing.
+  One taken at a later edge completes normally, even while ``STATUS[1]`` still reads 1. Depending
+  on the phase of ``control_clk``, an access taken at the first control edge after the release
+  can therefore end either way.
 * The core side takes each request from the control domain once, in a ``control_phase`` cycle. It
   drops table answers while the control reset is asserted, and takes no new request until the
   answers of an abandoned access are in.
@@ -414,15 +440,19 @@ Resets
      - core reset (``rst_n``)
      - control reset (``control_rst_n``)
    * - segment
-     - ``segment_ready`` is low until every partition is out of reset. Segments in flight are
-       lost, and the next beat must be a first beat.
+     - The port still takes beats at the first two core edges at which ``rst_n`` is low, and such
+       a beat is lost with the segments in flight. ``segment_ready`` is low at every edge from the
+       third of those up to the seventh core edge after ``rst_n`` rises. The next beat must be a
+       first beat, and the sender may lower ``segment_valid`` without a transfer to send one.
      - The port is unaffected.
    * - record and state
-     - ``record_valid`` and ``state_valid`` are low until every partition is out of reset.
+     - Records and state returns taken at the first two core edges at which ``rst_n`` is low are
+       valid. From the third of those edges ``record_valid`` and ``state_valid`` are low, even
+       without a transfer, and they rise again only for segments sent after the reset.
      - The ports are unaffected.
    * - AXI4-Lite
      - The registers answer and ``STATUS[1]`` is high. Table accesses and reads of
-       ``DROPPED_BEATS`` complete with SLVERR.
+       ``DROPPED_BEATS`` that meet the reset complete with SLVERR (section AXI4-Lite registers).
      - Every ready and valid output is low, and the control registers clear.
    * - tables
      - The state words, the first-byte map and the filter are kept. The counters and
@@ -462,14 +492,15 @@ Where requests meet
        write is complete, the read goes first.
    * - AW arrives before W, or W before AW.
      - Either order is allowed, and the write takes place once, with one B response.
-   * - A new AW, W or AR arrives while a table access is open.
-     - It is not taken until the open access has completed.
+   * - A new AW, W or AR arrives while an access is open.
+     - It is not taken until the open access's B or R has been accepted.
    * - A core reset meets a table access.
      - The access completes with SLVERR, whether it started during the reset or was cut by it.
        Whether a cut write lands in a partition is free.
    * - A control reset meets a table access.
      - The access gets no response. The core side drops its answers and takes no new request until
-       they are in.
+       they are in. A write lands in all six partitions if the core side had taken it, and in none
+       otherwise.
    * - Both resets are asserted together and released in any order.
      - The divider restarts at the first release, and the control domain stays in reset for four
        more core cycles.
@@ -506,6 +537,15 @@ registered next to their pins. Each input of the beat and item chains (``beat_in
 flop with no logic before it, and ``beat_out_*``, ``item_out_valid``, ``item_out_kind``,
 ``item_out_data`` and ``item_in_ready`` come straight from flops. ``item_in_ready`` and
 ``item_out_ready`` are may-send flags, not handshakes (section Item chain).
+
+A partition registers ``rst_n`` at its pin and over two more stages. Counting the first core edge
+at which its ``rst_n`` is high as the first, its logic leaves reset at the third. It takes the beat
+and item chain inputs (``beat_in_*``, ``item_in_*`` and ``item_out_ready``) sampled from the third
+edge on, and ``credit_in_*`` and ``table_request_*`` from the fourth, and drops what its pins sample
+before. At the top every partition gets the same reset, the dispatcher, the record merge and the
+table bridge leave their reset one core cycle after the partitions, and a partition's chain and
+table outputs stay low until after its own fourth edge, so no input reaches a partition before it
+takes it.
 
 .. list-table::
    :header-rows: 1

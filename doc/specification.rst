@@ -574,14 +574,19 @@ Core reset alone
   dropped-beat counter) and the merge clear. Segments in flight are lost, and the sender sends them
   again with their previous state.
 * The SRAM words, the first-byte map and the filter survive, so no reload is needed.
-* ``segment_ready``, ``record_valid`` and ``state_valid`` stay low during the reset and until every
-  partition is out of it.
+* The dispatcher and the record merge gate ``segment_ready``, ``record_valid`` and ``state_valid``
+  with their own copies of the internal core reset, which load one edge after the reset sampler.
+  The three ports therefore still complete transfers at the first two core edges at which
+  ``rst_n`` is low. That is allowed, because the logic behind them is not yet in reset. From the
+  third such edge they are low until the internal reset has ended (*Match engine interface*,
+  section Resets).
 * After the reset the dispatcher expects a first beat, and drops and counts any other.
-* The control domain runs on. A table access that starts during the reset, or that the reset cuts,
-  completes with SLVERR, and a cut write may leave the word different between partitions. This
-  holds until the internal core reset ends, so an access in the first cycle after ``rst_n`` rises
-  gets SLVERR. Software waits for ``STATUS[1]`` to read 0. A read of ``DROPPED_BEATS`` in that
-  time gets SLVERR too.
+* The control domain runs on. The table bridge answers every request that it sees in its reset
+  with an error at once and sends nothing to the partitions. A request reaches the bridge five
+  core edges after the access's last transfer, and the bridge is in reset up to the sixth core
+  edge after ``rst_n`` rises, so an access taken up to the first core edge after the release ends
+  with SLVERR, and one taken later completes normally. The outcomes at the ports are given in
+  *Match engine interface*, section AXI4-Lite registers.
 
 Control reset alone
 -------------------
@@ -632,6 +637,41 @@ Minimum lengths
      - each at least its own
      - The divider restarts at the first release, and the stretch gives two control edges with
        ``control_reset`` asserted after it.
+
+The control reset's length rests on the time that a table access takes. Counted in core edges from
+the control edge ``t`` that takes the access's last transfer, the access passes these registers.
+The partition raises ``table_response_valid`` ``n`` cycles after its pin register takes the
+request, with ``n`` at most 40 (*Match engine interface*, section Table address space).
+
+.. list-table:: Table access from the last transfer to the response
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge
+     - step
+   * - ``t``
+     - The slave takes the last transfer.
+   * - ``t + 2``
+     - The slave starts the access at the next control edge.
+   * - ``t + 4``
+     - The slave raises its table request.
+   * - ``t + 6``
+     - The bridge's request register takes it, at the first edge that ends a ``control_phase``
+       cycle (one cycle of waiting).
+   * - ``t + 7``
+     - The partition's pin registers take it.
+   * - ``t + 7 + n``
+     - The partition's response register raises ``table_response_valid``.
+   * - ``t + 8 + n``
+     - The top's response register takes it.
+   * - ``t + 9 + n``
+     - The bridge's done register rises after the last answer that it waits for.
+   * - ``t + 10 + n`` or ``t + 11 + n``
+     - The slave raises ``s_axi_bvalid`` or ``s_axi_rvalid`` at the next control edge, one or two
+       cycles later for ``n`` even or odd.
+
+With ``n`` at most 40, ``s_axi_bvalid`` or ``s_axi_rvalid`` rises at most 50 core cycles after
+``t``. A first-byte map write, which the partition answers with ``n`` of 2, gives 12.
 
 Modes and scan
 ==============
@@ -694,13 +734,13 @@ centre line, and the south strip takes the height that makes the die exactly 2:1
      - 180
      - ``record_``, ``state_``
    * - south
-     - 270
+     - 272
      - ``s_axi_``, ``clk``, resets, ``control_phase``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
 
-Pins on the west and east edges are on the horizontal layers M4 and M6, and pins on the south edge
-on M5, except ``clk``, which is on M7 at the centre of the south edge. The pin order is given in
-*Match engine integration notes*, section Pins.
+Pins on the west and east edges are on M4, and pins on the south edge on M5, except ``clk``, which
+is on M7 at the centre of the south edge. The pin order is given in *Match engine integration
+notes*, section Pin order.
 
 Partition
 ---------
