@@ -1,4 +1,4 @@
-// Divide-by-two control clock, driven out through a kit buffer that carries the generated clock.
+// Divide-by-two control clock, cut from the core clock by a clock gate that passes every other pulse.
 module clock_divider (
   input  logic clk,
   input  logic hold,
@@ -15,10 +15,24 @@ module clock_divider (
     end
   end
 
-  // The generated clock is defined on this cell's output, so the register's own net stays free
-  // of clock definitions.
+  // PULSE GATE
+  // The gate passes the core clock's pulse at each edge that sets the divider, so the control
+  // clock rises with the core clock and the divider register stays an ordinary core sink.
+  logic gated_clock;
+  logic pulse_enable;
+
+  assign pulse_enable = !(divider_state || hold);
+
+  clock_gate u_pulse_gate (
+    .clock      (clk),
+    .enable     (pulse_enable),
+    .test_enable(1'b0),
+    .gated_clock(gated_clock)
+  );
+
+  // The generated clock is defined on this cell's output.
   BUFx4_ASAP7_75t_R u_clock_buffer (
-    .A(divider_state),
+    .A(gated_clock),
     .Y(divided_clock)
   );
 

@@ -26,31 +26,12 @@ set block_skew_limit 120
 unset_timing_derate
 
 # SINKS
-# Every register clock pin and every memory clock pin, with the clock that reaches it. Clock
-# gates pass the clock on and are no sinks.
-# A register whose output makes a generated clock (the control clock's divider) is a node of
-# that clock's tree, which its insertion counts through, and no sink of its master clock: its
-# only data path is to itself. The sign-off's own port budgets leave dividers out of the tree's
-# sinks in the same way.
-set dividers {}
-foreach clock [all_clocks] {
-    if {![get_property $clock is_generated]} {
-        continue
-    }
-    foreach source [get_property $clock sources] {
-        foreach cell [get_fanin -to $source -flat -only_cells -startpoints_only] {
-            if {[get_property $cell is_sequential]} {
-                lappend dividers [get_full_name $cell]
-            }
-        }
-    }
-}
-set dividers [lsort -unique $dividers]
-puts "CLOCK TREE: [llength $dividers] dividers left out of the sinks: $dividers"
+# Every register clock pin and every memory clock pin, with the clock that reaches it, the
+# control clock's divider register among them. Clock gates pass the clock on and are no sinks.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {![string match ICG* [get_property $cell ref_name]] && [get_full_name $cell] ni $dividers} {
+    if {![string match ICG* [get_property $cell ref_name]]} {
         lappend sinks $pin
     }
 }

@@ -65,8 +65,10 @@ set ::clock_tree_built 1
 read_sdc [flat_require $top_sdc]
 set_propagated_clock [all_clocks]
 
-# The top's constraints see no memory, so its typical-only derate is added here for the copies inside the partitions.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+# The top's constraints see no memory, so the partitions' scaling of the state macros to the
+# corner is added here for the copies inside them.
+set_timing_derate -cell_delay -late [expr {1.45 * 1.05}] [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_delay -early [expr {0.73 * 0.95}] [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_check -late 1.45 [get_lib_cells */fakeram7_128x64]
 
 puts "FLAT: mode $flat_mode, corner $flat_corner, [llength [get_cells -hierarchical *]] instances, parasitics $top_spef and $partition_spef"

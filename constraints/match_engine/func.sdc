@@ -5,13 +5,14 @@ source constraints/grade.tcl
 # CLOCKS
 create_clock -name core_clk -period $core_period [get_ports clk]
 
-# The divided clock is defined on the buffer after the divider register, because the tree builder stops on a clock created on the register's own output.
+# The control clock is the core clock with every other pulse removed by a clock gate, so it rises at
+# core edges 1, 5, 9 and so on and falls at edges 2, 6, 10. It is defined on the buffer after the gate.
 # Synthesis reads this file on the hierarchy, and the layout tools and sign-off on the flat netlist, so the buffer is found under either name.
 set divided_clock_pin [get_pins -quiet u_clock_divider.u_clock_buffer/Y]
 if {![llength $divided_clock_pin]} {
     set divided_clock_pin [get_pins u_clock_divider/u_clock_buffer/Y]
 }
-create_generated_clock -name control_clk -source [get_ports clk] -divide_by 2 $divided_clock_pin
+create_generated_clock -name control_clk -source [get_ports clk] -edges {1 2 5} $divided_clock_pin
 
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]

@@ -9,7 +9,7 @@ create_clock -name core_clk -period $core_period [get_ports clk]
 foreach engine {upper lower} {
     set divided_clock_pin [get_pins -quiet engine_$engine/u_clock_divider.u_clock_buffer/Y]
     if {[llength $divided_clock_pin]} {
-        create_generated_clock -name control_clk_$engine -source [get_ports clk] -divide_by 2 $divided_clock_pin
+        create_generated_clock -name control_clk_$engine -source [get_ports clk] -edges {1 2 5} $divided_clock_pin
     }
 }
 set_propagated_clock [all_clocks]

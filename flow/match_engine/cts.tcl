@@ -51,19 +51,18 @@ set root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins [g
 
 # TOP TREE
 # Every other load of the clock pin hangs on a root of its own beside the pin, but for the
-# clock divider and the select's test input. The divider stands beside the pin and takes the
+# pulse gate and the select's test input. The pulse gate stands beside the pin and takes the
 # clock from it through the control clock's delay cells only (balance below), so that the
-# control clock, which comes after the divider, its buffer and the select, meets the core clock. The test input takes it from the pin too, and
-# is delayed below to the divided clock's arrival, so that the control registers meet the core
-# registers in shift as in function. The tree builder fills in below the top root and below
-# the select.
-set divider_clock [get_pins -of_objects [get_cells -filter "is_sequential == true" u_clock_divider.*] -filter "name == CLK"]
+# control clock, which comes after the gate, its buffer and the select, meets the core clock.
+# The test input takes it from the pin too, and is delayed below to the divided clock's
+# arrival, so that the control registers meet the core registers in shift as in function. The
+# tree builder fills in below the top root and below the select. The divider register is a
+# core register on the top root like any other.
+set pulse_gate_clock [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" u_clock_divider.*] -filter "name == CLK"]
 set test_clock_input [get_pins u_clock_mux.u_test_gate/A]
-set divider_inverter [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
-  [get_pins u_clock_divider.u_clock_buffer/A]] -filter "direction == output"]]
 set top_loads {}
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] {
-  if {[get_full_name $pin] ni [list [get_full_name $root]/A [get_full_name $divider_clock] [get_full_name $test_clock_input]]} {
+  if {[get_full_name $pin] ni [list [get_full_name $root]/A [get_full_name $pulse_gate_clock] [get_full_name $test_clock_input]]} {
     lappend top_loads $pin
   }
 }
@@ -141,7 +140,7 @@ set partition_pins [get_pins u_partition_*/clk]
 set control_sinks [get_pins -of_objects [get_cells $control_flops] -filter "name == CLK"]
 set top_sinks {}
 foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true" *] -filter "name == CLK"] {
-  if {[get_full_name [get_cells -of_objects $pin]] ni $control_flops && $pin ne $divider_clock} {
+  if {[get_full_name [get_cells -of_objects $pin]] ni $control_flops && $pin ne $pulse_gate_clock} {
     lappend top_sinks $pin
   }
 }
@@ -173,15 +172,13 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# The control registers are delayed in front of the divider, which then takes the clock about
-# 150 ps after the pin rather than at it. The reset samplers launch from the core tree into the
-# divider, and at 625 ps that path had no room left with the divider at the pin (+27.6 ps at
-# 689.6 ps, and -307 ps on the first 625 ps layout). The divider's state, read as data by the
-# core logic, then needs fewer delay cells for hold.
-set control_root [list [get_full_name $divider_clock]]
+# The control registers are delayed in front of the pulse gate, which then takes the clock
+# about 150 ps after the pin. Its enable comes from the divider register on the core tree, some
+# 300 ps later, and has a core period less that lead to reach the gate's latch.
+set control_root [list [get_full_name $pulse_gate_clock]]
 set roots [dict create partition [list [get_full_name $root]/A] top [list [get_full_name $top_root]/A] \
   control $control_root]
-unset_dont_touch [get_cells -of_objects $divider_clock]
+unset_dont_touch [get_cells -of_objects $pulse_gate_clock]
 for {set round 0} {$round < 16} {incr round} {
   set arrival [dict create \
     partition [expr {[mean_arrival $partition_pins] + $inside}] \
@@ -207,12 +204,12 @@ for {set round 0} {$round < 16} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-set_dont_touch [get_cells -of_objects $divider_clock]
+set_dont_touch [get_cells -of_objects $pulse_gate_clock]
 
 # TEST CLOCK BRANCH
 # Delay cells before the select's test input until the core clock reaches it no more than
-# 10 ps ahead of the divided clock at the function input. With the divider behind the control
-# clock's delay cells the branch takes about 17 cells, and it must reach that target.
+# 10 ps ahead of the divided clock at the function input. With the pulse gate behind the
+# control clock's delay cells the branch takes about 17 cells, and it must reach that target.
 set function_clock_input [get_pins u_clock_mux.u_function_gate/A]
 for {set round 0} {$round < 32} {incr round} {
   set lag [expr {[get_property $function_clock_input arrival_max_rise] - [get_property $test_clock_input arrival_max_rise]}]
@@ -230,44 +227,13 @@ if {$lag >= 10.0} {
   error "CTS: the test clock branch stays $lag ps ahead of the divided clock"
 }
 
-# DIVIDER STATE AS DATA
-# The divider runs ahead of the core registers by the control clock's path, so the core logic
-# that reads its state sees it far too early for hold. Delay cells go on that branch alone,
-# ahead of the gate where it joins other core paths, until hold is met there at the fast corner.
-set divider_cell [get_cells -of_objects $divider_clock]
-set divider_net [get_nets -of_objects [get_pins [get_full_name $divider_cell]/QN]]
-set data_loads {}
-foreach pin [get_pins -of_objects $divider_net -filter "direction == input"] {
-  set load [get_cells -of_objects $pin]
-  if {[get_full_name $load] ni [list [get_full_name $divider_inverter] scan_out_gate_[expr {[llength [get_ports scan_in*]] - 2}]]} {
-    lappend data_loads $pin
-  }
-}
-unset_dont_touch $divider_net
-for {set round 0} {$round < 40} {incr round} {
-  set slack [get_property [lindex [find_timing_paths -from $divider_clock -through $data_loads -path_delay min \
-    -corner fast] 0] slack]
-  if {$slack >= 10.0} {
-    break
-  }
-  lassign [[[ord::get_db_block] findITerm [get_full_name [lindex $data_loads 0]]] getAvgXY] found x y
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $data_loads -load_pins_on_diff_nets \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name divider_state_delay_$round -net_name divider_state_delay_$round
-  estimate_parasitics -placement
-}
-puts [format "CTS: %d delay cells on the divider state's data branch, hold %.1f ps there" $round $slack]
-detailed_placement
-estimate_parasitics -placement
-
 # SCAN ORDER
 # The chains were stitched by angle round their ports before the tree, so neighbours on a chain
 # often hang on different leaves and each such link sees their skew at hold. Each chain keeps
 # its clock domain and its ports, and is stitched again leaf by leaf. The core chains share the
 # core leaves in order of angle, and each sweeps its share twice: first the registers that the
 # ECO round clocks at the block's mean, then those that it clocks 30 ps ahead of it, so that no
-# link launches from an early register into a late one. The flop nearest the divider and the
-# divider still end the last core chain, and the control domain takes the last chain.
+# link launches from an early register into a late one. The control domain takes the last chain.
 set chains [llength [get_ports scan_in*]]
 set partition_chains 0
 foreach mterm [[[ord::get_db] findMaster match_partition] getMTerms] {
@@ -283,15 +249,10 @@ for {set chain $first_chain} {$chain < $chains} {incr chain} {
   dict set heads $chain [chain_head_net "scan_in\[$chain\]"]
   dict set tails $chain [chain_tail_iterm "scan_out\[$chain\]"]
 }
-set divider_inst [$block findInst [get_full_name [get_cells -of_objects $divider_clock]]]
-unset_dont_touch [get_cells -of_objects $divider_clock]
 set core_scan {}
 set control_scan {}
 foreach inst [masters_of SDF*] {
   [$inst findITerm SI] disconnect
-  if {$inst eq $divider_inst} {
-    continue
-  }
   if {[$inst getName] in $control_flops} {
     lappend control_scan $inst
   } else {
@@ -303,18 +264,6 @@ foreach name [lead_registers] {
   dict set lead_groups $name lead
 }
 
-set divider_box [$divider_inst getBBox]
-set nearest ""
-set best 1e30
-foreach inst $core_scan {
-  set flop_box [$inst getBBox]
-  set distance [expr {abs([$flop_box xMin] - [$divider_box xMin]) + abs([$flop_box yMin] - [$divider_box yMin])}]
-  if {$distance < $best} {
-    set best $distance
-    set nearest $inst
-  }
-}
-set core_scan [lsearch -all -inline -not -exact $core_scan $nearest]
 
 # Each core chain takes a sector of the die round the clock pin, whole leaves at a time.
 set pin_x [expr {$centre * $dbu}]
@@ -359,9 +308,6 @@ for {set index 0} {$index < $core_chains} {incr index} {
     set tail [lindex $order $last_mean]
     set order [concat [lreplace $order $last_mean $last_mean] [list $tail]]
   }
-  if {$index == $core_chains - 1} {
-    lappend order $nearest $divider_inst
-  }
   connect_chain $chain $order [dict get $heads $chain] [dict get $tails $chain]
   incr links [links_between_leaves $order]
   puts "SCAN: chain $chain has [llength $order] flops, [links_between_leaves $order] links between leaves"
@@ -378,7 +324,6 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
-set_dont_touch [get_cells -of_objects $divider_clock]
 puts "SCAN: top chains stitched leaf by leaf, $links links between leaves, $removed unloaded buffers removed"
 
 # Repair leaves the hand-built trunk, its taps and the roots as they are.

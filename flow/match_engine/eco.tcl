@@ -134,7 +134,7 @@ if {$spread > 8.0} {
 # the top's other core registers and the control domain's.
 set inside [partition_inside]
 set partition_pins [get_pins u_partition_*/clk]
-# The tree stage brought the control registers level in front of the divider. What is left
+# The tree stage brought the control registers level in front of the pulse gate. What is left
 # after extraction is trimmed below the select, which moves them in function and in shift alike.
 set control_root_pins [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_mux.u_clock_join/Y]] \
   -filter "direction == input"] {get_full_name $pin}]
@@ -145,7 +145,7 @@ set top_sinks {}
 foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true" *] -filter "name == CLK"] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   set cell [get_full_name [get_cells -of_objects $pin]]
-  if {[string match u_clock_divider.* $cell]} {
+  if {[string match ICG* [get_property [get_cells $cell] ref_name]]} {
     continue
   }
   if {"control_clk" in $clocks} {
@@ -207,28 +207,6 @@ for {set round 0} {$round < 16} {incr round} {
 # every path between the two sets would then lose the reconvergence credit of the branch's
 # common part: with separate roots the tree stage found 3,500 hold misses, most of them scan
 # links and segment inputs.
-# The divider takes the clock from the pin behind the control clock's delay cells, still some
-# 300 ps before the core registers, so a register that feeds it keeps the lead where its path
-# could not spare it. At the block's
-# mean arrival the reset sample's path missed setup by 8 ps at sign-off.
-set divider_feeds {}
-set divider_cell [get_cells -filter "is_sequential == true" u_clock_divider.*]
-set divider_input [get_pins [get_full_name $divider_cell]/D]
-foreach cell [get_fanin -to $divider_input -flat -only_cells -startpoints_only] {
-  set pin [get_pins -quiet [get_full_name $cell]/CLK]
-  set index [lsearch -exact [lmap sink $top_sinks {get_full_name $sink}] [get_full_name $pin]]
-  if {$index < 0} {
-    continue
-  }
-  set slack [get_property [lindex [find_timing_paths -from $pin -to $divider_input -path_delay max -scenes slow] 0] slack]
-  if {$slack < $lead + 30.0} {
-    set top_sinks [lreplace $top_sinks $index $index]
-    lappend lead_sinks $pin
-    lappend divider_feeds $pin
-    puts [format "ECO: %s keeps the lead, %.1f ps of setup into the divider" [get_full_name $cell] $slack]
-  }
-}
-
 # The chip times the block's outputs against the mean arrival over every register, the
 # partitions' included, where flat timing found the reset of the record merge 9.9 ps short into
 # state_valid at SS: its capture reference lies on a partition's branch, so none of the top tree's
@@ -253,25 +231,12 @@ foreach cell [get_fanin -to $return_ports -flat -only_cells -startpoints_only] {
   }
 }
 
-# A register that keeps the lead and samples or drives a port must still stand within the port
-# skew of the mean (5% of the period, 31.25 ps at 625 ps). The control reset's sampler led it by 35.2 ps and
-# the record merge's reset by 37.4 ps at sign-off, so each such register takes a delay cell in
-# front of its clock pin until it leads the target by 20 ps or less.
-foreach pin [concat $divider_feeds $return_feeds] {
+# A register that keeps the lead and drives a port must still stand within the port skew of the
+# mean (5% of the period, 31.25 ps at 625 ps). The record merge's reset led it by 37.4 ps at
+# sign-off, so each such register takes a delay cell in front of its clock pin until it leads
+# the target by 20 ps or less.
+foreach pin $return_feeds {
   set cell [get_cells -of_objects $pin]
-  set data_pin [get_pins -quiet [get_full_name $cell]/D]
-  if {![llength $data_pin]} {
-    continue
-  }
-  set from_port [expr {$pin in $return_feeds}]
-  foreach start [get_fanin -to $data_pin -flat -startpoints_only] {
-    if {[get_property $start is_port]} {
-      set from_port 1
-    }
-  }
-  if {!$from_port} {
-    continue
-  }
   for {set round 0} {$round < 3 && $target - [mean_arrival [list $pin]] > 20.0} {incr round} {
     delay_in_front BUFx2_ASAP7_75t_L [list [get_full_name $pin]] eco_clock_port
   }
@@ -300,34 +265,6 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-
-# DIVIDER STATE AS DATA
-# The registers moved later behind the tree stage's delay cells on the divider's state, so that
-# branch takes more, on extracted wires, until hold is met there again. Left to the repair, the
-# buffers stood behind the gate where the reset sample's path joins, whose setup they then took.
-set divider_clock [get_pins [get_full_name $divider_cell]/CLK]
-set divider_net [get_nets -of_objects [get_pins [get_full_name $divider_cell]/QN]]
-set divider_inverter [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
-  [get_pins u_clock_divider.u_clock_buffer/A]] -filter "direction == output"]]]
-set data_loads {}
-foreach pin [get_pins -of_objects $divider_net -filter "direction == input"] {
-  set load [get_full_name [get_cells -of_objects $pin]]
-  if {$load ne $divider_inverter && ![string match scan_out_gate_* $load]} {
-    lappend data_loads [get_full_name $pin]
-  }
-}
-unset_dont_touch $divider_net
-for {set round 0} {$round < 8} {incr round} {
-  set slack [get_property [lindex [find_timing_paths -from $divider_clock -through [get_pins $data_loads] \
-    -path_delay min -scenes {fast shift_fast}] 0] slack]
-  if {$slack >= 10.0} {
-    break
-  }
-  delay_in_front BUFx2_ASAP7_75t_L $data_loads eco_divider_state
-  set data_loads [lmap pin [get_pins -of_objects $divider_net -filter "direction == input"] {get_full_name $pin}]
-  set data_loads [lsearch -all -inline -glob $data_loads eco_divider_state*]
-}
-puts [format "ECO: %d delay cells on the divider state's data branch, hold %.1f ps there" $round $slack]
 
 # The table requests to the outer columns are left to the repair below. A delay cell at a
 # column's tap once bought them setup, but it moves that column's pair of partition clock pins

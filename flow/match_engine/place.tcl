@@ -6,9 +6,9 @@ load_stage 2_floorplan
 set density 0.60
 
 # CLOCK CELLS
-# The divider, the inverter behind it, its buffer and the control clock select carry the
-# control clock. They stand in a row beside the clock pin, held through global placement,
-# with strong cells, and repair leaves their nets alone.
+# The pulse gate, its buffer and the control clock select carry the control clock. They stand
+# in a row beside the clock pin, held through global placement, and repair leaves their nets
+# alone.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,18 +16,12 @@ set die [$block getDieArea]
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set clock_row_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 8 * $row_height}]
-set divider [get_cells -filter "is_sequential == true" u_clock_divider.*]
-set divider_inverter [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
-  [get_pins u_clock_divider.u_clock_buffer/A]] -filter "direction == output"]]
-set clock_cells [concat $divider $divider_inverter [get_cells u_clock_divider.u_clock_buffer] [get_cells u_clock_mux.*]]
-# The two reset samplers hold the divider, and their path to it is the top's longest: they
-# launch from the tree, about 470 ps after the pin at the slow corner, and the divider takes
-# the clock about 150 ps after the pin. They stand in the row above it.
-set sampler_cells [get_cells {u_reset_control.core_sample* u_reset_control.control_sample*}]
-[$block findInst [get_full_name $divider]] swapMaster [$db findMaster SDFHx4_ASAP7_75t_L]
-if {[string match INV* [get_property $divider_inverter ref_name]]} {
-  [$block findInst [get_full_name $divider_inverter]] swapMaster [$db findMaster INVx4_ASAP7_75t_L]
-}
+set divider [get_cells -filter "is_sequential == true && ref_name !~ ICG*" u_clock_divider.*]
+set pulse_gate [get_cells -filter "ref_name =~ ICG*" u_clock_divider.*]
+set clock_cells [concat $pulse_gate [get_cells u_clock_divider.u_clock_buffer] [get_cells u_clock_mux.*]]
+# The divider register and the two reset samplers, which hold it, enable the pulse gate. They
+# stand in the row above it.
+set sampler_cells [concat $divider [get_cells {u_reset_control.core_sample* u_reset_control.control_sample*}]]
 set x [expr {$centre + 4.0}]
 foreach cell $clock_cells {
   set inst [$block findInst [get_full_name $cell]]
@@ -49,7 +43,7 @@ global_placement -density $density -skip_io
 # SCAN CHAINS
 # Each of the top's chains runs from its port beside the clock pin through the strips in
 # order of angle round that pin, and back, and holds flops of one clock domain only.
-proc stitch_domain_chain {flops chain {last {}}} {
+proc stitch_domain_chain {flops chain} {
   global centre
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -62,12 +56,6 @@ proc stitch_domain_chain {flops chain {last {}}} {
     lappend ordered [list $inst [expr {atan2($y, $x)}]]
   }
   set ordered [lsort -real -index 1 $ordered]
-  # A given pair of flops closes the chain, in its order.
-  if {[llength $last] == 2} {
-    lassign $last before final
-    set ordered [lsearch -all -inline -not -index 0 -exact $ordered $before]
-    lappend ordered [list $before 0.0] [list $final 0.0]
-  }
   set previous [port_net "scan_in\[$chain\]"]
   foreach entry $ordered {
     set inst [lindex $entry 0]
@@ -102,9 +90,6 @@ foreach inst [masters_of SDF*] {
     lappend control_flops $inst
   }
 }
-# The divider is clocked well ahead of the core tree, so it ends its chain: the flop before it shifts into it with setup to spare, and it feeds only the port.
-set divider_inst [$block findInst [get_full_name $divider]]
-set core_flops [lsearch -all -inline -not -exact $core_flops $divider_inst]
 # The top's chains follow the partitions' on the scan ports: the core domain's flops share all
 # but the last, in order of angle, and the control domain takes the last.
 set chains [llength [get_ports scan_in*]]
@@ -122,40 +107,20 @@ foreach inst $core_flops {
   lappend ordered [list $inst [expr {atan2(([$box yMin] + [$box yMax]) / 2.0, ([$box xMin] + [$box xMax]) / 2.0 - $centre * $dbu)}]]
 }
 set ordered [lmap entry [lsort -real -index 1 $ordered] {lindex $entry 0}]
-
-# The flop nearest the divider shifts into it, so that their scan wire is short.
-set divider_box [$divider_inst getBBox]
-set nearest ""
-set best 1e30
-foreach inst $ordered {
-  set box [$inst getBBox]
-  set distance [expr {abs([$box xMin] - [$divider_box xMin]) + abs([$box yMin] - [$divider_box yMin])}]
-  if {$distance < $best} {
-    set best $distance
-    set nearest $inst
-  }
-}
-set ordered [concat [lsearch -all -inline -not -exact $ordered $nearest] [list $nearest]]
 for {set index 0} {$index < $core_chains} {incr index} {
   set part [lrange $ordered [expr {$index * [llength $ordered] / $core_chains}] \
     [expr {($index + 1) * [llength $ordered] / $core_chains - 1}]]
-  if {$index == $core_chains - 1} {
-    stitch_domain_chain $part [expr {$first_chain + $index}] [list $nearest $divider_inst]
-  } else {
-    stitch_domain_chain $part [expr {$first_chain + $index}]
-  }
+  stitch_domain_chain $part [expr {$first_chain + $index}]
 }
 stitch_domain_chain $control_flops [expr {$chains - 1}]
 
 # PORT BUFFERS
-# Every switching port meets a buffer first, so its outside load never reaches the logic. This
-# comes before the divider is held, because scan_en reaches the divider's own scan enable.
+# Every switching port meets a buffer first, so its outside load never reaches the logic.
 buffer_ports -inputs -outputs
 
-# Repair leaves the clock cells' nets alone once the chains are stitched, and keeps the
-# strong divider and inverter. The tree builder starts below the select's output, so that
-# net stays free.
-set_dont_touch [concat $divider $divider_inverter]
+# Repair leaves the clock cells' nets alone once the chains are stitched. The tree builder
+# starts below the select's output, so that net stays free.
+set_dont_touch $pulse_gate
 foreach cell $clock_cells {
   if {[get_full_name $cell] ne "u_clock_mux.u_clock_join"} {
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -170,11 +135,9 @@ foreach cell $clock_cells {
 global_placement -timing_driven -density $density -skip_initial_place -keep_resize_below_overflow 0
 
 # RESET GATES
-# The samplers fan out to the divider, the reset registers and the strips' copies of the core
-# reset, and the placer put the gates that join them where the far loads pulled them. On the
-# first 625 ps layout the divider's hold ran through a gate in the middle channel, 300 um from
-# both the samplers and the divider (-307 ps), and the west strip's reset through one at the
-# east edge (-54 ps). Every gate between the samplers and the registers that they feed stands
+# The samplers fan out to the divider, the pulse gate, the reset registers and the strips'
+# copies of the core reset, and the placer put the gates that join them where the far loads
+# pulled them. The west strip's reset once ran through a gate at the east edge (-54 ps). Every gate between the samplers and the registers that they feed stands
 # beside the samplers, so that each of its nets runs straight to its loads. The reset unit's
 # other registers join them, because its counters had gone to the east edge and drew the core
 # reset's gate after them. The control phase register stays where its loads put it, between
