@@ -528,18 +528,23 @@ Clocks
 
 * ``core_clk`` is defined on the port ``clk`` with a period of 625 ps in functional mode. The
   period stands once, in ``constraints/grade.tcl``, which both levels' functional constraints read.
-* ``control_clk`` is ``core_clk`` divided by two. The divider register sits in ``clock_divider``
-  and drives a buffer cell instantiated in the same wrapper. The generated clock is defined on that
-  cell's output, not on the register, and then passes ``clock_mux``, which selects ``clk`` while
-  ``test_mode`` is high. The period is 1250 ps. The mux is built from kit gates (an inverter,
+* ``control_clk`` is ``core_clk`` divided by two. A clock gate in ``clock_divider`` passes every
+  other pulse of ``clk``, enabled by the divider register, and drives a buffer cell instantiated in
+  the same wrapper. The generated clock is defined on that cell's output with the edges 1, 2 and 5
+  of ``core_clk``, so it rises with the core clock, stays high for half a core period and has a
+  period of 1250 ps. It then passes ``clock_mux``, which selects ``clk`` while ``test_mode`` is
+  high. The mux is built from kit gates (an inverter,
   two AND2 and an OR2) rather than inferred, so that with ``test_mode`` at 0 no arc from ``clk``
   reaches the control registers and each register sees one clock per mode.
 * ``scan_clk`` is defined on ``clk`` in shift mode with a period of 10 ns. The mux then clocks the
   control domain from ``clk`` too, so every register shifts on ``scan_clk``.
 
 Paths between ``core_clk`` and ``control_clk`` are synchronous and timed, and need no synchronizer.
-The divider output is held low only while both resets are asserted, so a reset of one domain leaves
-``control_clk`` running.
+The divider register is an ordinary ``core_clk`` register and reaches no clock pin, so it takes the
+clock with the other core registers. The gate is closed only while both resets are asserted, so a
+reset of one domain leaves ``control_clk`` running. The gate passes a pulse at each core edge
+before which the divider register holds 0 and no joint reset is sampled, which is the edge that
+sets the register.
 
 ``control_phase`` is a core-domain register output, high in the core cycle that ends on a rising
 edge of ``control_clk`` (the inverse of the divider output). While the divider is held it stays
@@ -797,19 +802,19 @@ Clock plan
      -
 
 The insertion caps balance the block with its neighbours on the chip's clock root. The divided
-clock gets 115 ps more for the divider register, its buffer and the mux. The top's tree takes the
+clock gets 115 ps more for the pulse gate, its buffer and the mux. The top's tree takes the
 clock from the pin up an M7 trunk to the middle channel, where each column's pair of partition
 clock pins shares one tap. The trunk buffer at the channel's centre drives one feed buffer for
 each column, and each feed drives its tap. The outer feeds stand halfway to their taps and the
 middle one as far east of the centre, so every tap is reached through the same two cells over the
 same length of wire and the pins meet at every corner. A delay cell in front of a tap trims what is
-left after extraction. The divider stands beside the pin, and the delay cells that bring the
+left after extraction. The pulse gate stands beside the pin, and the delay cells that bring the
 control registers level with the core registers stand in front of its clock pin (about 150 ps
-at the slow corner) rather than below the select, and the layout's last round trims what is left
-below the select, where it moves the control registers in function and in shift alike. The reset samplers, which launch from the core
-tree into the divider, then keep most of the cycle, and the divider's state, which the core logic
-reads as data, needs fewer delay cells for hold. At 625 ps the path from the samplers into a
-divider clocked at the pin had no room left. The skew between the macro
+at the slow corner) rather than below the select. The layout's last round trims what is left
+below the select, where it moves the control registers in function and in shift alike. The
+divider register and the reset samplers hang on the top's core tree with the other core
+registers. The gate's enable, launched by the divider register some 300 ps after the gate takes
+its clock, has a core period less that lead to reach the gate's latch. The skew between the macro
 clock pins and the walker word registers is the one that the read cycle counts, so it gets its own
 target. The partition's tree must clock sixteen macros within its cap, and the top's tree is an
 H-tree with equal arms to the six partition pins.
@@ -982,8 +987,8 @@ word register of a walker that may sit across sixteen macros.
      - 625.0
    * - setup uncertainty
      - -20
-   * - macro clock to output (218 ps, with a 10% derate for a typical-only view)
-     - -240
+   * - macro clock to output (218 ps at TT, scaled by 1.45 to SS with the 5% cell derate)
+     - -332
    * - word register setup
      - -25
    * - skew, macro clock pins to walker word registers
@@ -991,18 +996,19 @@ word register of a walker that may sit across sixteen macros.
    * - clock OCV
      - -28
    * - left at the slow corner
-     - about 282
+     - about 190
    * - nominal delay after the 5% data derate
-     - about 268
-   * - 16:1 return mux and up to 190 um of wire (estimate)
-     - about 230
-   * - margin
-     - about 38
+     - about 181
 
-The wire and mux estimate was made for a depth mux followed by an 8:1 return mux, which has the
-depth of the 16:1 one-hot mux that replaced them. The macro's figure rests on a typical-only
-timing view, so the read cycle is an estimate until a placed timing report gives the path, the
-outer bank's included.
+The 16:1 return mux and up to 190 um of wire must fit in about 181 ps. The first estimate of 230 ps
+was made for a depth mux followed by an 8:1 return mux. Placed and routed, the path from an outer
+bank took 201 to 218 ps of gates and wire before repair at the slow corner, and the repair brings
+it within the budget with stronger cells. The constraints scale the macro from its typical view to
+each corner by the kit's own cells: 1.45 is the largest TT-to-SS ratio and 0.73 the smallest
+FF-to-TT ratio among the LVT inverter, buffer, NAND, NOR and flop arcs at the smallest table
+index. The setup checks at the macro's inputs take the same 1.45, and its hold checks keep the
+typical 50 ps. Every figure of the read cycle rests on that scaled typical view, so it is an
+estimate.
 
 Throughput
 ----------

@@ -159,7 +159,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_R
 set tap_master TAPCELL_ASAP7_75t_L
 
 # Hold repair may use the largest delay cell, which the pattern above bars. HB4xp67 adds about
-# 34 ps at the fast corner against 13 ps for a BUFx2, so a port's -30 ps minimum takes one cell
+# 34 ps at the fast corner against 13 ps for a BUFx2, so a hold miss of 30 ps takes one cell
 # where it took three. With HB1xp67 to HB3xp67 freed as well, the repair chose HB1xp67 for its
 # area in 2,557 of 4,314 places, and it pads no more than a BUFx2. The port buffers are held
 # as they are meanwhile, because at the partition the repair sized them down to HB1xp67, whose
