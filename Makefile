@@ -28,8 +28,11 @@ SHIFT_SDC := $(firstword $(wildcard constraints/$(PARTITION)/shift.sdc) $(PARTIT
 GRADE := constraints/grade.tcl
 unexport CORE_PERIOD_PS
 
+# The state macros' scaling to each corner, which the partition's constraints and flat timing read.
+STATE_MACRO := constraints/state_macro.tcl
+
 FLOW_LIBRARY := flow/lib/stage.tcl flow/lib/scan.tcl
-STAGE_COMMON := $(PARTITION_FLOW)/setup.tcl $(FLOW_LIBRARY) $(GRADE) $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_COMMON := $(PARTITION_FLOW)/setup.tcl $(FLOW_LIBRARY) $(GRADE) $(STATE_MACRO) $(FUNC_SDC) $(SHIFT_SDC)
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(PARTITION) STAGE_DIR=$(PARTITION_DIR) \
   REPORT_DIR=$(REPORT_DIR) FLOW_DIR=flow FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
@@ -52,7 +55,7 @@ platform: build/platform/asap7.done
 
 # SYNTHESIS
 $(PARTITION_DIR)/synth.key: build/platform/asap7.key FORCE
-	@scripts/stage_key.sh $@ build/platform/asap7.key $(SYNTH_SCRIPT) tools/tools.mk $(RTL_FILES) $(GRADE) $(FUNC_SDC) \
+	@scripts/stage_key.sh $@ build/platform/asap7.key $(SYNTH_SCRIPT) tools/tools.mk $(RTL_FILES) $(GRADE) $(STATE_MACRO) $(FUNC_SDC) \
 	  -- "$(TOOL_VERSIONS)" "$(SYNTH_ENV)"
 
 $(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/synth.key build/platform/asap7.done

@@ -274,8 +274,8 @@ TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(TOP)_$(corn
 HANDOFF_NOTES := doc/integration.rst doc/interface.rst doc/state_banks.rst doc/throughput.rst
 PIN_ORDER := doc/$(TOP)_pins.txt
 
-# Arguments: level, GDS, netlist, SPEF. The constraints go out with the grade file in place of
-# the line that sources it, so that they stand alone.
+# Arguments: level, GDS, netlist, SPEF. The constraints go out with the grade file and the state
+# macros' corner scaling in place of the lines that source them, so that they stand alone.
 define handoff_copy
 rm -rf $(HANDOFF_DIR)/$(1)
 mkdir -p $(HANDOFF_DIR)/$(1)
@@ -283,9 +283,10 @@ cp $(2) $(HANDOFF_DIR)/$(1)/$(1).gds
 cp $(3) $(HANDOFF_DIR)/$(1)/$(1).v
 cp $(4) $(HANDOFF_DIR)/$(1)/$(1).spef
 for mode in func shift; do \
-  sed -e '/^source constraints\/grade.tcl$$/{r $(GRADE)' -e 'd}' constraints/$(1)/$$mode.sdc > $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; \
+  sed -e '/^source constraints\/grade.tcl$$/{r $(GRADE)' -e 'd}' -e '/^source constraints\/state_macro.tcl$$/{r $(STATE_MACRO)' -e 'd}' \
+    constraints/$(1)/$$mode.sdc > $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; \
 done
-! grep -n '^source constraints/grade.tcl' $(HANDOFF_DIR)/$(1)/$(1)_*.sdc
+! grep -n '^source constraints/' $(HANDOFF_DIR)/$(1)/$(1)_*.sdc
 endef
 
 handoff: handoff-partition handoff-top handoff-notes

@@ -30,6 +30,9 @@ module clock_divider (
     .gated_clock(gated_clock)
   );
 
+  // The control domain takes no edge while the divider is held.
+  no_pulse_while_held: assert property (@(posedge gated_clock) !$isunknown(hold) |-> !hold);
+
   // The generated clock is defined on this cell's output.
   BUFx4_ASAP7_75t_R u_clock_buffer (
     .A(gated_clock),

@@ -65,10 +65,9 @@ set ::clock_tree_built 1
 read_sdc [flat_require $top_sdc]
 set_propagated_clock [all_clocks]
 
-# The top's constraints see no memory, so the partitions' scaling of the state macros to the
-# corner is added here for the copies inside them.
-set_timing_derate -cell_delay -late [expr {1.45 * 1.05}] [get_lib_cells */fakeram7_128x64]
-set_timing_derate -cell_delay -early [expr {0.73 * 0.95}] [get_lib_cells */fakeram7_128x64]
-set_timing_derate -cell_check -late 1.45 [get_lib_cells */fakeram7_128x64]
+# The top's constraints see no memory, so the partitions' corner scaling of the state macros is
+# added here for the copies inside them, with this session's corner.
+set state_macro_corner $flat_corner
+source constraints/state_macro.tcl
 
 puts "FLAT: mode $flat_mode, corner $flat_corner, [llength [get_cells -hierarchical *]] instances, parasitics $top_spef and $partition_spef"

@@ -12,18 +12,7 @@ set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The state macros have a typical timing view only, so their delays and setup checks are scaled
-# to the corner by the kit's own cells. 1.45 is the largest TT-to-SS ratio and 0.73 the smallest
-# FF-to-TT ratio among the LVT inverter, buffer, NAND, NOR and flop arcs at the smallest table
-# index, and the delays carry the cells' 5% OCV on top. One pair serves every corner, so setup
-# at the fast corner and hold at the slow corner read the macro pessimistically. Hold checks keep
-# the typical view's figure.
-set state_macro_slow_scale 1.45
-set state_macro_fast_scale 0.73
-set state_macros [get_lib_cells */fakeram7_128x64]
-set_timing_derate -cell_delay -late [expr {$state_macro_slow_scale * 1.05}] $state_macros
-set_timing_derate -cell_delay -early [expr {$state_macro_fast_scale * 0.95}] $state_macros
-set_timing_derate -cell_check -late $state_macro_slow_scale $state_macros
+source constraints/state_macro.tcl
 
 # MODE
 # Functional mode keeps the scan muxes on their data inputs and the clock gates under their enables.

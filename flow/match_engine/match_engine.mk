@@ -44,7 +44,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) STAGE_DIR=$(TOP_DIR)
 
 # EARLY PARTITION VIEWS
 $(EARLY_VIEW_DIR)/views.key: FORCE
-	@scripts/stage_key.sh $@ $(EARLY_VIEW_SOURCE) $(TOP_FLOW)/partition_views.tcl $(GRADE) $(FUNC_SDC) \
+	@scripts/stage_key.sh $@ $(EARLY_VIEW_SOURCE) $(TOP_FLOW)/partition_views.tcl $(GRADE) $(STATE_MACRO) $(FUNC_SDC) \
 	  -- "$(TOOL_VERSIONS)" "$(EARLY_VIEW_SOURCE)"
 
 $(EARLY_VIEW_DIR)/%.done: $(EARLY_VIEW_DIR)/views.key $(EARLY_VIEW_SOURCE)
@@ -106,7 +106,7 @@ $(eval $(call top_stage,6_eco,5_route,$(TOP_FLOW)/eco.tcl tools/routed_repair.tc
 # PARTITION CLOCK
 # The ECO round balances the top's registers against the partitions' mean clock arrival, which
 # their views do not give, so it is read from the partition's final database.
-$(TOP_DIR)/partition_clock.txt: $(PARTITION_DIR)/6_eco.odb $(TOP_FLOW)/partition_clock.tcl $(GRADE) $(FUNC_SDC)
+$(TOP_DIR)/partition_clock.txt: $(PARTITION_DIR)/6_eco.odb $(TOP_FLOW)/partition_clock.tcl $(GRADE) $(STATE_MACRO) $(FUNC_SDC)
 	@mkdir -p $(TOP_LOG_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DB=$(PARTITION_DIR)/6_eco.odb PARTITION_SPEF=$(PARTITION_DIR)/6_eco.spef \
 	  PARTITION_SDC=$(FUNC_SDC) PARTITION_CLOCK=$@.partial \

@@ -161,6 +161,41 @@ foreach name $reset_gates {
 }
 puts "PLACE: [llength $reset_gates] reset registers and gates beside the samplers"
 
+# RETURN REGISTERS
+# The registers that drive the record and state outputs take the clock ahead of the block's mean
+# (ECO stage), so their outputs and the ready input that enables them both have less than a
+# cycle, and all three ports stand on the east edge. One that the placer had pulled toward the
+# record merge's row buffers in the middle channel, 210 um from the edge, missed setup from
+# record_ready by 57 ps at sign-off. Each register that drives only return outputs (and itself,
+# for its enable) stands beside the pin of its output, and its data input from the row buffers
+# has the whole cycle for the channel's wire.
+set core_area [$block getCoreArea]
+set return_registers 0
+foreach port [get_ports {record_data* state_data* state_flow*}] {
+  foreach cell [get_fanin -to $port -flat -only_cells -startpoints_only] {
+    if {![get_property $cell is_sequential]} {
+      continue
+    }
+    set other_loads 0
+    foreach end [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -flat -endpoints_only] {
+      if {![get_property $end is_port] && [get_property $end lib_pin_name] ne "SI" &&
+          [get_full_name [get_cells -of_objects $end]] ne [get_full_name $cell]} {
+        set other_loads 1
+      }
+    }
+    if {$other_loads} {
+      continue
+    }
+    lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found pin_x pin_y
+    set inst [$block findInst [get_full_name $cell]]
+    set box [$inst getBBox]
+    $inst setLocation [expr {min($pin_x, [$core_area xMax] - [$box getDX])}] \
+      [expr {min(max($pin_y, [$core_area yMin]), [$core_area yMax] - [$box getDY])}]
+    incr return_registers
+  }
+}
+puts "PLACE: $return_registers return registers beside their pins"
+
 foreach cell [concat $clock_cells $sampler_cells] {
   [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
 }
