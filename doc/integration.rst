@@ -348,9 +348,10 @@ M7 trunk to the middle channel, where each column's pair of partition clock pins
 reached through a feed buffer over the same length of wire as the others. The six partition pins
 meet within 8 ps at every corner (2.1 ps at SS, 3.4 ps at TT and 5.5 ps at FF in release 1.3),
 which the partitions' hold budgets count on.
-The divider takes the clock from the pin through the delay cells that bring the control
-registers level with the core registers (about 150 ps at SS), and ``control_clk`` follows the
-divider register, its buffer and the test clock mux.
+The control clock's pulse gate takes the clock from the pin through the delay cells that bring
+the control registers level with the core registers (about 150 ps at SS), and ``control_clk``
+follows the gate, its buffer and the test clock mux. The divider register that enables the gate
+is a core register like any other.
 
 The insertion caps are there to balance the block with its neighbours on the chip's root.
 The clock tree check across the hierarchy (``make check-clock-tree``, without derates, with the
@@ -395,8 +396,7 @@ The top's Liberty gives the insertion as a function of the slew at ``clk``, and 
 there. At 20 ps of slew the latest sink is at 459.57 ps (SS), 353.57 ps (TT) and 292.90 ps (FF)
 for a rising clock. The clock tree check reads more because its BUFx2 driver adds its own delay
 and slew. The earliest sink of the view is at 123.97 ps (SS). No register takes the clock at the
-pin any more, since the divider's register stands behind its delay cells, and the clock tree
-check leaves that register out of its sinks. The partition's own Liberty gives 265.44 ps (SS),
+pin; the early figure is the pulse gate's, which is no register. The partition's own Liberty gives 265.44 ps (SS),
 197.86 ps (TT) and 159.78 ps (FF) from its pin at 20 ps. These view figures rest on the macro's
 typical-only view.
 

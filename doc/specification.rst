@@ -551,9 +551,9 @@ Clocks
   the same wrapper. The generated clock is defined on that cell's output with the edges 1, 2 and 5
   of ``core_clk``, so it rises with the core clock, stays high for half a core period and has a
   period of 1250 ps. It then passes ``clock_mux``, which selects ``clk`` while ``test_mode`` is
-  high. The mux is built from kit gates (an inverter,
-  two AND2 and an OR2) rather than inferred, so that with ``test_mode`` at 0 no arc from ``clk``
-  reaches the control registers and each register sees one clock per mode.
+  high. The mux is built from kit gates (an inverter, two AND2 and an OR2) rather than inferred,
+  so that with ``test_mode`` at 0 the control registers take the clock only through the gate,
+  where the generated clock stops ``core_clk``, and each register sees one clock per mode.
 * ``scan_clk`` is defined on ``clk`` in shift mode with a period of 10 ns. The mux then clocks the
   control domain from ``clk`` too, so every register shifts on ``scan_clk``.
 
@@ -624,9 +624,10 @@ Control reset alone
 Joint reset
 -----------
 
-While both resets are asserted the divider is held, so ``control_clk`` has no edge and no control
-register could take its synchronous reset. We therefore keep ``control_reset`` asserted for four
-core cycles (two control edges) after the divider restarts, whichever reset is released first. A
+While both resets are asserted the divider is held and the pulse gate closed, so ``control_clk``
+has no edge and no control register could take its synchronous reset. We therefore keep
+``control_reset`` asserted for four core cycles after the divider restarts, whichever reset is
+released first, and the control registers take it at three control edges. A
 joint reset then resets every control register, and no AXI ready or valid output leaves it with a
 stale value, because every one of them is ANDed low by ``control_reset``.
 
@@ -658,7 +659,7 @@ Minimum lengths
        finds the bridge idle.
    * - joint
      - each at least its own
-     - The divider restarts at the first release, and the stretch gives two control edges with
+     - The divider restarts at the first release, and the stretch gives three control edges with
        ``control_reset`` asserted after it.
 
 The control reset's length rests on the time that a table access takes. Counted in core edges from
@@ -701,8 +702,9 @@ Modes and scan
 
 The engine has two modes. In ``func`` the core and control clocks run. In ``shift`` ``test_mode``
 is high, ``scan_clk`` runs on ``clk``, the control domain takes ``clk`` through the mux, and every
-clock gate (an integrated clock gate behind ``clock_gate``) is transparent, so every register
-shifts.
+register clock gate (an integrated clock gate behind ``clock_gate``) is transparent, so every
+register shifts. The control clock's pulse gate keeps its test enable at 0, since the mux does not
+select it in test mode.
 
 Scan is full: every flop is a scan flop. Each chain holds fewer than 2,000 flops. A partition has
 12 chains (``SCAN_CHAINS``) on its own ``scan_`` ports, so it holds at most 23,988 flops. The top
@@ -1045,8 +1047,8 @@ word register of a walker that may sit across sixteen macros.
      - 625.0
    * - setup uncertainty
      - -20
-   * - macro clock to output (218 ps at TT, scaled by 1.45 to SS with the 5% cell derate)
-     - -332
+   * - macro clock to output (218 ps at TT, scaled by 1.62 to SS with the 5% cell derate)
+     - -371
    * - word register setup
      - -25
    * - skew, macro clock pins to walker word registers
@@ -1054,18 +1056,19 @@ word register of a walker that may sit across sixteen macros.
    * - clock OCV
      - -28
    * - left at the slow corner
-     - about 190
+     - about 151
    * - nominal delay after the 5% data derate
-     - about 181
+     - about 144
 
-The 16:1 return mux and up to 190 um of wire must fit in about 181 ps. The first estimate of 230 ps
-was made for a depth mux followed by an 8:1 return mux. Placed and routed, the path from an outer
-bank took 201 to 218 ps of gates and wire before repair at the slow corner, and the repair brings
-it within the budget with stronger cells. The constraints scale the macro from its typical view to
-each corner by the kit's own cells: 1.45 is the largest TT-to-SS ratio and 0.73 the smallest
-FF-to-TT ratio among the LVT inverter, buffer, NAND, NOR and flop arcs at the smallest table
-index. The setup checks at the macro's inputs take the same 1.45, and its hold checks keep the
-typical 50 ps. Every figure of the read cycle rests on that scaled typical view, so it is an
+The 16:1 return mux and up to 190 um of wire must fit in about 144 ps, where the first estimate
+gave them 230 ps for a depth mux followed by an 8:1 return mux. The skew and clock OCV items above
+are budgets, and the layout's read paths are timed as they stand, so the read path's slack at
+sign-off decides. The constraints scale the macro from its typical
+view to each corner by the kit's own cells (``constraints/state_macro.tcl``). Its delays take the
+SRAM threshold's cells, the slowest flavour to scale: 1.62 is the largest TT-to-SS ratio and 0.66
+the smallest FF-to-TT ratio of an inverter, buffer, NAND, NOR or flop arc at the smallest table
+index. Its setup checks grow by 1.76 as the kit's flops' do to SS, and its hold checks by 1.87 to
+SS and 1.07 to FF. Every figure of the read cycle rests on that scaled typical view, so it is an
 estimate.
 
 Throughput

@@ -15,7 +15,7 @@ module reset_control (
   // The partition registers rst_n at its pin and pipelines it up to three more stages.
   localparam int PARTITION_RESET_DELAY = 4;
 
-  // Two control edges after a joint reset, counted in control phase cycles.
+  // Control phase cycles after a joint reset, so the control registers take the reset at three more edges.
   localparam int CONTROL_STRETCH = 2;
 
   // RESET SAMPLING

@@ -116,7 +116,7 @@ close $report
 # MEAN SINK ARRIVAL
 # The port budgets count from each clock's mean arrival at the registers, which a view cannot
 # carry, so it goes to a file of its own beside the report. The registers are those that the
-# constraints count (rising-edge registers, without macros, clock gates and the divider), on the
+# constraints count (rising-edge registers, without macros and clock gates), on the
 # routed tree and without derates, over the clock slews of the views' tables, because a chip's
 # root drives clk with a slew of its own. Early and late arrivals are averaged apart, because
 # the pins' capacitance ranges keep them some picoseconds apart without any derate.

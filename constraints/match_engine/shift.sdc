@@ -9,7 +9,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
-# Test mode puts the control domain on clk and opens every clock gate, so every flop shifts on scan_clk.
+# Test mode puts the control domain on clk through the select and opens every register clock gate, so every flop shifts on scan_clk.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT LOADS AND DRIVERS
