@@ -14,6 +14,9 @@ R20 to R24 came from a review of release 1.1's hop budget and partition clock fe
 who had only the requirements, the plan and the change. R25 to R27 came from a review of the 1.6 GHz grade (the budgets at
 625 ps, the clock and reset structure, no RTL change) by a reviewer who had only the
 requirements, the specification and the change, before the grade's layouts were signed off.
+R28 to R32 came from a review of the control clock's pulse gate and the state macros' scaling to
+each corner, and R33 to R39 from a review of the boundary unit's mended rules, each by a reviewer
+who had only the requirements, the specification and the change, before their layouts.
 
 The testbench runs are named by their ``+test=`` argument, and the seeds are those of the bench's
 run list. A run named here passes when every record and state return it checks matches the
@@ -344,3 +347,41 @@ the macro's typical-only view.
      - The comments and the specification give one figure each (about 150 ps; setup inside the
        input's 269.6 ps; a die of 195.372 x 136.350 um).
      - the tree stage's and the floorplan's log lines
+   * - R28
+     - The state macros' scaling to SS took 1.45 from the LVT cells, but a memory's cells are of
+       the SRAM threshold, whose largest TT-to-SS ratio at the smallest index is 1.62 (FF-to-TT
+       0.67). With 1.62 the macro's clock to output is 371 ps at SS rather than 332 ps, and the
+       worst read path of that layout kept about 3 ps of its 42 ps.
+     - serious
+     - The delays take the SRAM threshold's 1.62 and 0.66, and the read cycle is restated.
+     - sign-off, slack at SS; the read path's slack in the run record
+   * - R29
+     - The macro's setup checks took the delay ratio, while the kit's flops' setup checks grow by
+       up to 1.76 to SS, and its hold checks kept the typical 50 ps, while the flops' grow by 1.87
+       to SS and 1.07 to FF. Nothing failed on that layout, but the checks were not conservative.
+     - minor
+     - Setup checks take 1.76; hold checks take the corner's own ratio in a session of one corner,
+       and the fast corner's where several are loaded.
+     - sign-off, slack at SS and FF
+   * - R30
+     - The scaling stood in both partition constraint files and again in the flat timing script,
+       so one copy could drift from the others.
+     - minor
+     - One file, ``constraints/state_macro.tcl``, sourced by all three and inlined in the hand-off.
+     - ``make check-flat-timing``; the hand-off check
+   * - R31
+     - With ``hold`` left out of the pulse gate's enable the control domain is clocked at the core
+       rate during a joint reset, on paths timed over two core periods, and every bench run still
+       passed.
+     - minor
+     - Assertion ``no_pulse_while_held`` in ``clock_divider``.
+     - ``+test=joint_reset``, ``+test=reset_sweep``
+   * - R32
+     - The integration notes and the hand-off timing script still said that the divider takes the
+       clock through the delay cells and is left out of the sinks, the specification said that no
+       arc from ``clk`` reaches the control registers, that every clock gate is transparent in test
+       mode, and that a joint reset gives two control edges of reset, where the registers, which
+       now sample before the edge as silicon does, take it at three.
+     - minor
+     - The documents and comments say what is true.
+     - ``make check-docs``; the joint reset probe in the run record

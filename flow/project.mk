@@ -28,7 +28,7 @@ $(eval $(call netlist_rule,$(TOP),$(TOP_DIR)))
   check-vt check-withdrawn-top check-flat-timing check-clock-tree check-ir-total signoff signoff-partition-levels \
   signoff-top-levels release signoff-run-partition signoff-run-top signoff-checks handoff handoff-partition handoff-top \
   handoff-notes handoff-pin-order handoff-pin-order-committed handoff-check handoff-check-partition handoff-check-top \
-  handoff-check-bad check-docs view-gap grade-timing south-wires
+  handoff-check-bad check-docs view-gap grade-timing south-wires read-path
 
 # CI
 test:
@@ -131,6 +131,19 @@ grade-timing:
 	  --out $(GRADE_RUN_DIR)/$(TOP)
 	env CORE_PERIOD_PS=$(GRADE_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RUN_DIR=$(GRADE_RUN_DIR) \
 	  $(LAYOUT_RUN) scripts/flat_timing.tcl | tee $(GRADE_RUN_DIR)/flat_timing.txt
+
+# THE READ PATH
+# The state macros' read path at both grades, on the partition's sign-off run.
+READ_PATH_DIR := build/read_path
+STA_RUN = sta -threads 4 -no_init -no_splash -exit
+read-path:
+	@mkdir -p $(READ_PATH_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RUN_DIR=$(SIGNOFF_RUN_DIR) $(STA_RUN) scripts/read_path.tcl \
+	  > $(READ_PATH_DIR)/read_path_625.txt || { tail -5 $(READ_PATH_DIR)/read_path_625.txt; exit 1; }
+	env CORE_PERIOD_PS=$(GRADE_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RUN_DIR=$(SIGNOFF_RUN_DIR) $(STA_RUN) \
+	  scripts/read_path.tcl > $(READ_PATH_DIR)/read_path_$(subst .,p,$(GRADE_PERIOD)).txt \
+	  || { tail -5 $(READ_PATH_DIR)/read_path_$(subst .,p,$(GRADE_PERIOD)).txt; exit 1; }
+	grep -h '^READ PATH' $(READ_PATH_DIR)/read_path_*.txt
 
 check-ir-total:
 	scripts/check_ir_total.py $(SIGNOFF_RUN_DIR)/$(PARTITION)/report.json $(SIGNOFF_RUN_DIR)/$(TOP)/report.json
@@ -238,7 +251,8 @@ checks-bad-flow-reports:
 signoff:
 	$(MAKE) signoff-partition-levels
 	$(MAKE) signoff-top-levels TOP_PARTITION_VIEWS=final
-	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks handoff south-wires drop-in grade-timing TOP_PARTITION_VIEWS=final
+	$(MAKE) -k signoff-run-partition signoff-run-top signoff-checks read-path handoff south-wires drop-in grade-timing \
+	  TOP_PARTITION_VIEWS=final
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
