@@ -166,9 +166,10 @@ puts "PLACE: [llength $reset_gates] reset registers and gates beside the sampler
 # (ECO stage), so their outputs and the ready input that enables them both have less than a
 # cycle, and all three ports stand on the east edge. One that the placer had pulled toward the
 # record merge's row buffers in the middle channel, 210 um from the edge, missed setup from
-# record_ready by 57 ps at sign-off. Each register that drives only return outputs (and itself,
-# for its enable) stands beside the pin of its output, and its data input from the row buffers
-# has the whole cycle for the channel's wire.
+# record_ready by 57 ps at sign-off. Such a register, more than 100 um from the pin of the output
+# that it drives, moves beside that pin. The others stay where the placer put them, near the ready
+# input: with every one of them beside its pin, the state buffer's enable spread over the whole
+# edge and missed setup from state_ready by 11 ps.
 set core_area [$block getCoreArea]
 set return_registers 0
 foreach port [get_ports {record_data* state_data* state_flow*}] {
@@ -183,18 +184,19 @@ foreach port [get_ports {record_data* state_data* state_flow*}] {
         set other_loads 1
       }
     }
-    if {$other_loads} {
-      continue
-    }
     lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found pin_x pin_y
     set inst [$block findInst [get_full_name $cell]]
     set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$other_loads || $distance <= 100 * $dbu} {
+      continue
+    }
     $inst setLocation [expr {min($pin_x, [$core_area xMax] - [$box getDX])}] \
       [expr {min(max($pin_y, [$core_area yMin]), [$core_area yMax] - [$box getDY])}]
     incr return_registers
   }
 }
-puts "PLACE: $return_registers return registers beside their pins"
+puts "PLACE: $return_registers return registers moved beside their pins"
 
 foreach cell [concat $clock_cells $sampler_cells] {
   [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
