@@ -227,7 +227,7 @@ the macro's typical-only view.
      - The 64-bit saved state had no layout, so the model and the RTL could not agree on a resumed
        flow's stack, and the false-match rate of its short hashes was unknown.
      - serious
-     - Fixed. The saved-state layout has 9-bit hashes, a stated false-match rate of about d/512,
+     - Fixed. The saved-state layout has 9-bit hashes, a stated false-match rate of about d/511,
        and zero in every field out of use.
      - every traffic run (each state return checked bit for bit against the model, and each flow's
        next segment sent with the returned state), ``test=workload`` and ``test=directed`` among

@@ -184,10 +184,10 @@ Records
 
 The offset of a keyword record is that of the byte that entered the state. The offset of a boundary
 record (kinds 1 to 3) is that of the byte that ended the string, which for kind 1 is the CR or LF
-of the delimiter line, after any padding blanks. The depth of a keyword record is
-the stack depth when the keyword is emitted, that is after the bytes before it and before the byte
-of the turn that emits it. The rules that make records are
-given in *Match engine specification*, sections Turn rules and Boundary unit.
+that ends the delimiter line, also when the match was held from a blank before it. The depth of a
+keyword record is the stack depth when the keyword is emitted, that is after the bytes before it
+and before the byte of the turn that emits it. The rules that make records are given in *Match
+engine specification*, sections Turn rules and Boundary unit.
 
 Records and state returns leave in this order.
 
@@ -237,10 +237,16 @@ mode 3 with a level at or above the depth, gives undefined boundary results for 
 stops the engine.
 
 A boundary is stored as a 9-bit hash of its raw bytes. The hash of a string is built byte by byte,
-starting from 0, as ``H(h, b) = x`` when ``x`` is not 0 and ``H(h, b) = 1`` when it is, with
-``x = rotl9(h, 2) ^ {1'b0, b}``. Only the empty string hashes to 0, and every entry in use lies
-between 1 and 511. The stack holds up to four open boundaries, with entry 0 the outermost and the
-entries below the depth in use.
+starting from 0, with ``x = rotl9(h, 2) ^ {1'b0, b}``.
+
+* ``H(h, b) = x`` when ``x`` is not 0.
+* ``H(h, b) = {1'b0, b}`` when ``x`` is 0 and ``b`` is not 0.
+* ``H(h, b) = 1`` when ``x`` and ``b`` are both 0.
+
+Only the empty string hashes to 0, and every entry in use lies between 1 and 511. Two strings of
+one length that differ in one byte, neither of the two bytes being NUL, never hash alike. The stack
+holds up to four open boundaries, with entry 0 the outermost and the entries below the depth in
+use.
 
 * A boundary parameter pushes its hash and gives a record of kind 2 with the new depth.
 * A fifth boundary, with the stack at depth 4, gives a record of kind 3 with its hash and depth 4,
@@ -249,9 +255,18 @@ entries below the depth in use.
   the depth at the matched level, and any other leaves it one above the matched level.
 
 A line that starts with CR LF and two dashes but is not a boundary matches one of ``d`` open
-entries with a probability of about ``d/510``, 0.8% at ``d = 4``, because the hash of a long
-string takes the value 1 twice as often as each other value and is never 0. The rules of both
-hash modes are given in *Match engine specification*, section Boundary unit.
+entries with a probability of about ``d/511``, 0.8% at ``d = 4``, because the hash of a long
+string is close to uniform over 1 to 511. The rules of the three hash modes are given in *Match
+engine specification*, section Boundary unit.
+
+A state return in mode 1 or 3 holds a delimiter line that had not ended when the segment did. Its
+depth and stack are those before the line, and no record has been made for it. Software that
+takes the end of a flow as the end of that line applies the line-end rule of *Match engine
+specification*, section Boundary unit, to the saved fields. The running hash is searched in the
+stack (in mode 1 two pending dashes make a close, and fewer are hashed in first), and in mode 3
+without a match the held level and close flag stand. A flow that ends in ``--b--`` and a blank,
+with ``b`` open at level 0, returns mode 3 with level 0, the close flag set and depth 1, which is a
+close of ``b`` that gave no record.
 
 control_phase
 =============

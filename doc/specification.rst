@@ -494,46 +494,83 @@ modes). The layout, the hash function and the false-match rate are given in *Mat
 interface*, section Saved state. The unit takes the raw bytes that the walker consumes and the
 events of step 3. An event is ignored while a hash is in progress (hash mode not none).
 
-No hash step gives 0, so only the empty string hashes to 0. A value or string is therefore empty
-exactly when its hash is 0, in both modes.
+No hash step gives 0, so only the empty string hashes to 0, and a parameter value is empty exactly
+when its hash is 0. A delimiter string holds up to two dashes back from the hash, so its hash is
+also 0 while it holds only one or two dashes.
 
 A parameter event starts the parameter mode with the hash and the quote flag at 0.
 
-* A ``"`` as the value's first byte sets the quote flag and is not hashed. A later ``"`` outside
-  quotes is hashed like any other byte.
+* Outside quotes, a space or tab while the hash is 0 is skipped, because white space may stand
+  between the tokens of a structured field (RFC 822, section 3.1.4), as in ``boundary= "b"``.
+* A ``"`` while the hash is 0 and the quote flag is clear sets the quote flag and is not hashed.
+  This is the value's first byte after any skipped blanks. A later ``"`` outside quotes is hashed
+  like any other byte.
 * In quotes, ``"``, CR or LF ends the value, and other bytes are hashed.
-* Outside quotes, CR, LF, ``;``, space or tab ends the value, and other bytes are hashed.
+* Outside quotes, CR, LF, ``;``, or a space or tab after the first hashed byte ends the value, and
+  other bytes are hashed.
 * At the end of an empty value nothing happens. Otherwise the hash is pushed when the stack holds
   fewer than four entries, with a record of kind 2 (boundary opened). A full stack gives an
   overflow record of kind 3 and no push. The mode returns to none.
 
 A delimiter event starts the delimiter mode with the hash and the count of pending dashes at 0.
-The string runs to the end of its line. A blank (space or tab) inside it is hashed like any other
-byte, as in a quoted value, and blanks just before the CR or LF are transport padding, which is
-not part of the string (RFC 2046, section 5.1.1).
+The string runs to the end of its line, and a blank (space or tab) inside it is hashed like any
+other byte, as in a quoted value. Blanks just before the CR or LF are transport padding, and a
+receiver may also split a part where the boundary is followed by a blank and more text (RFC 2046,
+section 5.1.1, the note to implementors). The first blank of a run therefore searches the stack,
+and a match found there is held to the end of the line.
 
 * A dash raises the pending count up to 2. A dash with two pending hashes one dash, and the count
   stays 2.
-* CR or LF ends the string. The string is a close delimiter when two dashes are pending, and
-  otherwise the pending dashes are hashed in. The stack is searched from the top entry
-  (depth - 1) down to entry 0 for the hash. The first match at level ``k`` gives a record of kind 1
-  (delimiter) and leaves the depth at ``k`` for a close delimiter and ``k + 1`` otherwise. No match,
-  an empty string or an empty stack gives no record. The mode returns to none.
-* The first blank of a run (a blank in mode 1 with the blank flag clear) makes the same search as
-  a CR would, changes nothing in the stack and holds the result. A match is held as mode 3 with its level and close flag, and no
-  match as mode 1 with the blank flag set. The pending dashes are then hashed in, then the blank.
-* A further blank is hashed in and keeps the held result. A CR or LF after the blanks ends the
-  string with the held result, as if it had come in place of the first blank.
-* Any other byte drops the held result and returns to mode 1 with the blank flag clear. A dash is
-  counted as above. Any other byte hashes the pending dashes in, then the byte, and clears the
-  pending count.
+* A byte other than a dash, a blank, CR or LF hashes the pending dashes in, then the byte, and
+  clears the pending count and the blank flag.
+* The first blank of a run (mode 1 with the blank flag clear) makes the search that a CR would
+  make at that point and changes nothing in the stack. A match is held as mode 3 with its level
+  and close flag. No match sets the blank flag. The pending dashes are then hashed in, then the
+  blank. A further blank is hashed in.
+* In mode 3 every byte other than CR and LF, dashes included, is hashed in place, and the held
+  match is kept.
+* CR or LF ends the line, and the line's hash is searched in the stack from the top entry
+  (depth - 1) down to entry 0. In mode 1 the line is a close delimiter when two dashes are
+  pending, and otherwise the pending dashes are hashed in. In mode 3 the running hash is searched
+  as it stands and is never a close. The first match at level ``k`` gives a record of kind 1
+  (delimiter) and leaves the depth at ``k`` for a close delimiter and ``k + 1`` otherwise. When
+  the search finds nothing in mode 3, the held level and close flag give the record in the same
+  way. Otherwise no record is made. The mode returns to none.
+
+With the boundary ``b`` open at level 0 and depth 1, these lines give these results at their CR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - line after CR LF
+     - result
+   * - ``--b``, ``--b`` and two blanks, ``--b x``
+     - kind 1, level 0, depth 1
+   * - ``--b--``, ``--b--`` and a blank, ``--b-- x``
+     - kind 1, close, level 0, depth 0
+   * - ``--b --``
+     - kind 1, level 0, depth 1 (held before the dashes)
+   * - ``--bx``, ``-- b``
+     - no record
 
 The unit sees one byte of a context per turn, so a blank cannot be known as padding until the line
-ends. The held result takes three bits, where the hash before the blanks would take nine, and so
-fits the saved state beside the running hash.
+ends. The held level and close flag take the three bits that hold the pending dashes and the blank
+flag in mode 1, so the saved state carries them beside the running hash.
 
 Holding the last two dashes back lets a close delimiter (the boundary followed by two dashes) hash
 the same as the boundary, while dashes inside a boundary hash in their place.
+
+The unit has these known limitations.
+
+* The delimiter line of a boundary that ends in two dashes is taken as a close delimiter of the
+  boundary without them, so ``--d --`` closes ``d `` and never matches an open ``d --``. The
+  close delimiter of such a boundary matches as usual.
+* A backslash in a quoted value is hashed as a plain byte and escapes nothing, so ``"a\"b"`` gives
+  the value ``a\``.
+* Mode 3 keeps no pending dashes, so its search at the line end is never a close. Where the text
+  before a line's first blank is itself an open boundary (``s`` inside ``s b``), the line
+  ``--s b--`` gives the held match of ``s`` and does not close ``s b``.
 
 Fields of the boundary state that are out of use are zero, as *Match engine interface*, section
 Saved state, lists them, so a saved state has one encoding. A header that breaks this gives
