@@ -22,9 +22,11 @@ def fold(byte):
 
 
 def hash_step(value, byte):
-    # a step that would give 0 gives 1, so only the empty string hashes to 0
+    # a step that would give 0 gives the byte, or 1 for NUL, so only the empty string hashes to 0
     mixed = (((value << 2) | (value >> 7)) & 0x1FF) ^ byte
-    return mixed if mixed else 1
+    if mixed:
+        return mixed
+    return byte if byte else 1
 
 
 def hash_string(text):
@@ -121,6 +123,8 @@ class Boundary:
     def byte(self, b):
         """Process one raw byte; returns (kind, hash, depth, level, close) or None."""
         if self.mode == MODE_PARAMETER:
+            if not self.quoted and self.value == 0 and b in BLANKS:
+                return None
             if not self.quoted and b == QUOTE and self.value == 0:
                 self.quoted = 1
                 return None
@@ -142,20 +146,22 @@ class Boundary:
             return (BOUNDARY_OVERFLOW, value, self.depth, 0, 0)
 
         if self.mode in (MODE_DELIMITER, MODE_HELD):
-            # line end: the result held at the first blank of a trailing run, or a search now
+            # line end: the whole line's match, else the one held since a blank
             if b in (CR, LF):
-                if self.mode == MODE_HELD:
+                found = self._search()
+                if found is None and self.mode == MODE_HELD:
                     found = (self.level, self.close)
-                elif self.blanks:
-                    found = None
-                else:
-                    found = self._search()
                 self._end()
                 return self._match(*found) if found else None
 
-            # blanks are padding only if the line ends after them
+            # a held match stays to the line end, and every later byte is hashed in place
+            if self.mode == MODE_HELD:
+                self.value = hash_step(self.value, b)
+                return None
+
+            # the first blank of a run searches as a line end would
             if b in BLANKS:
-                if self.mode == MODE_DELIMITER and not self.blanks:
+                if not self.blanks:
                     found = self._search()
                     for _ in range(self.dashes):
                         self.value = hash_step(self.value, DASH)
@@ -168,9 +174,7 @@ class Boundary:
                 self.value = hash_step(self.value, b)
                 return None
 
-            # any other byte continues the string
-            self.mode = MODE_DELIMITER
-            self.blanks = self.level = self.close = 0
+            self.blanks = 0
             if b == DASH:
                 if self.dashes < 2:
                     self.dashes += 1
@@ -430,6 +434,8 @@ def _parameter_scan(text, start, stop):
     quoted = 0
     for position in range(start, stop):
         b = text[position]
+        if not quoted and value == 0 and b in (SPACE, TAB):
+            continue
         if not quoted and b == QUOTE and value == 0:
             quoted = 1
         elif quoted and b in (QUOTE, CR, LF):
@@ -449,15 +455,30 @@ def _delimiter_scan(text, start, stop):
     return None, text[start:stop]
 
 
-def _delimiter_search(string, stack):
-    """Level and close flag of the open boundary that a delimiter line matches, or None."""
-    string = string.rstrip(b" \t")
-    close = string.endswith(b"--")
+def _string_search(string, stack, close_allowed=True):
+    """Level, close flag and hash of the open boundary that a delimiter string names, or None."""
+    close = close_allowed and string.endswith(b"--")
     value = hash_string(string[:-2] if close else string)
     for level in range(len(stack) - 1, -1, -1):
         if stack[level] == value:
             return level, int(close), value
     return None
+
+
+def _held_search(string, stack):
+    """The match of the text before the first run of blanks that gives one, or None."""
+    for position, b in enumerate(string):
+        if b in (SPACE, TAB) and (position == 0 or string[position - 1] not in (SPACE, TAB)):
+            found = _string_search(string[:position], stack)
+            if found:
+                return found
+    return None
+
+
+def _delimiter_search(string, stack):
+    """The match of a whole delimiter line, or else the held one."""
+    held = _held_search(string, stack)
+    return _string_search(string, stack, close_allowed=held is None) or held
 
 
 class Oracle:
@@ -561,14 +582,14 @@ class Oracle:
                     else:
                         mode = MODE_DELIMITER
                         partial = _delimiter_scan(text, start, cut)[1]
-                        if partial[-1:] in (b" ", b"\t"):
+                        held = _held_search(partial, stack)
+                        if held:
+                            mode = MODE_HELD
+                            level, close, _ = held
                             value = hash_string(partial)
-                            found = _delimiter_search(partial, stack)
-                            if found:
-                                mode = MODE_HELD
-                                level, close, _ = found
-                            else:
-                                blanks = 1
+                        elif partial[-1:] in (b" ", b"\t"):
+                            blanks = 1
+                            value = hash_string(partial)
                         else:
                             dashes = min(2, len(partial) - len(partial.rstrip(b"-")))
                             value = hash_string(partial[:len(partial) - dashes])

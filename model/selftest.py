@@ -128,7 +128,7 @@ def random_keywords(rng):
 
 
 def random_text(rng, keywords, length):
-    boundaries = ["b1", "--b2", "----=_P", "q-", "Z9", "zz--zz", "h0C", "s b", "s  b", "t\tb", " c", "d --"]
+    boundaries = ["b1", "--b2", "----=_P", "q-", "Z9", "zz--zz", "h0C", "s b", "s  b", "t\tb", " c", "d --", "s"]
     pieces = []
     while sum(len(p) for p in pieces) < length:
         pick = rng.random()
@@ -138,11 +138,12 @@ def random_text(rng, keywords, length):
         elif pick < 0.35:
             value = rng.choice(boundaries)
             quote = rng.choice(['"', ""])
-            pieces.append(rng.choice(["boundary=", "; BOUNDARY=", "Boundary="]) + quote + value + quote
+            pieces.append(rng.choice(["boundary=", "; BOUNDARY=", "Boundary=", "boundary= ", "boundary=\t "])
+                          + quote + value + quote
                           + rng.choice(["\r\n", ";", " ", "\t", ""]))
         elif pick < 0.5:
             pieces.append("\r\n--" + rng.choice(boundaries) + rng.choice(["", "--", "-", "---"])
-                          + rng.choice(["\r\n", " ", "\t", "x", " \t \r\n", "  x"]))
+                          + rng.choice(["\r\n", " ", "\t", "x", " \t \r\n", "  x", " x\r\n", " b1\r\n", "\t--\r\n"]))
         else:
             pieces.append("".join(rng.choice("abcdxyzRE-:;=\" \t\r\n") for _ in range(rng.randint(1, 12))))
     return "".join(pieces).encode("latin-1")[:length]
@@ -183,6 +184,50 @@ def negative_controls(rng):
         print("negative control, %-7s not merged: %s (%d mismatching segments)"
               % (fault, "caught" if found else "MISSED", len(found)))
         failures += not found
+    return failures
+
+
+BOUNDARY_TEXTS = [
+    # text, then (kind, offset in the text, depth, level, close) of each boundary record
+    (b'boundary="b"\r\n\r\n--b x\r\nbody\r\n--b-- x\r\n',
+     [(2, 11, 1, 0, 0), (1, 21, 1, 0, 0), (1, 36, 0, 0, 1)]),
+    (b'boundary= "b"\r\n\r\n--b\r\n--b--\r\nboundary=\t c;\r\n--c  \r\n',
+     [(2, 12, 1, 0, 0), (1, 20, 1, 0, 0), (1, 27, 0, 0, 1), (2, 41, 1, 0, 0), (1, 49, 1, 0, 0)]),
+    (b'boundary="s b"\r\n\r\n--s b\r\nboundary="s"\r\n\r\n--s x\r\n--s b\r\n--s b--\r\n',
+     [(2, 13, 1, 0, 0), (1, 23, 1, 0, 0), (2, 36, 2, 0, 0), (1, 46, 2, 1, 0), (1, 53, 1, 0, 0),
+      (1, 62, 0, 0, 1)]),
+    (b'boundary="b"\r\n\r\n--b\r\n--b-- ', [(2, 11, 1, 0, 0), (1, 19, 1, 0, 0)]),
+]
+
+
+def check_boundary_texts():
+    """Boundary records of a few delimiter lines and parameter forms against fixed expected records."""
+    flows = [(generate.flow_tag(k), generate.cut(text, [7, 64, 64])) for k, (text, _) in enumerate(BOUNDARY_TEXTS)]
+    image = generate.build({"keywords": [], "flows": flows, "profile": None})
+    order = generate.round_robin(flows)
+    results, _ = generate.walk(image, order)
+    records = {flow: [] for flow, _ in flows}
+    offsets = {flow: 0 for flow, _ in flows}
+    final = {}
+    for (flow, _, data), (_, items) in zip(order, results):
+        for item in items:
+            if item[0] == "record":
+                fields = reference.unpack_record(item[1])
+                if fields["kind"] != reference.KEYWORD:
+                    records[flow].append((fields["kind"], offsets[flow] + fields["offset"], fields["depth"],
+                                          fields["level"], fields["close"]))
+            else:
+                final[flow] = reference.Boundary(item[2])
+        offsets[flow] += len(data)
+    failures = sum(records[flow] != want for (flow, _), (_, want) in zip(flows, BOUNDARY_TEXTS))
+
+    # a padded close at the end of a flow leaves the match held
+    held = final[flows[-1][0]]
+    failures += (held.mode, held.level, held.close, held.depth) != (reference.MODE_HELD, 0, 1, 1)
+
+    # strings that differ in the lowest bit of one byte hash apart
+    failures += reference.hash_string(b"5_-") == reference.hash_string(b"5_,")
+    print("boundary texts: %s" % ("pass" if not failures else "FAIL"))
     return failures
 
 
@@ -275,6 +320,7 @@ def main():
 
     if args.fault is None:
         failures += negative_controls(rng)
+        failures += check_boundary_texts()
         failures += check_cases()
 
     print("selftest %s" % ("PASS" if not failures else "FAIL (%d)" % failures))
