@@ -39,11 +39,14 @@ module boundary_unit
   localparam logic [7:0] CHAR_DASH = 8'h2D;
   localparam logic [7:0] CHAR_SEMICOLON = 8'h3B;
 
-  // A step that would give 0 gives 1 instead, so only the empty string hashes to 0.
+  // A step that would give 0 gives the byte instead, or 1 for a NUL byte, so only the
+  // empty string hashes to 0 and no two bytes other than NUL give the same step.
   function automatic logic [8:0] hash_step(input logic [8:0] hash, input logic [7:0] value);
     logic [8:0] mixed;
+    logic [7:0] fallback;
     mixed = {hash[6:0], hash[8:7]} ^ {1'b0, value};
-    hash_step = {mixed[8:1], mixed[0] | ~|mixed[8:1]};
+    fallback = {value[7:1], value[0] | ~|value[7:1]};
+    hash_step = mixed | ({9{~|mixed}} & {1'b0, fallback});
   endfunction
 
   // CONTEXT RING
@@ -54,7 +57,7 @@ module boundary_unit
   logic [8:0] hash [LANES];
   logic [8:0] stack [LANES][4];
   logic [1:0] pending [LANES];  // pending dashes, or the held level
-  logic       flag [LANES];     // in quotes, in blanks, or the held close
+  logic       flag [LANES];     // in quotes, after a blank, or the held close
 
   // CURRENT STATE OF THE CONTEXT
   logic [2:0] depth_now;
@@ -160,33 +163,34 @@ module boundary_unit
 
   // STRING ENDS
   // A blank on a delimiter line is padding only when the line ends after it. The first
-  // blank of a run therefore searches the stack as a line end would, and the result is
-  // held (mode 3) until a CR or LF uses it or another byte drops it.
+  // blank of a run therefore searches the stack as a line end would, and a match is held
+  // (mode 3) to the line end, where it serves if the whole line matches nothing.
   logic line_end;
   logic first_blank;
   logic parameter_end;
-  logic close;
-  logic [8:0] delimiter_hash;
 
   assign line_end = byte_valid && delimiter_mode && is_line_end;
   assign first_blank = byte_valid && mode_started == MODE_DELIMITER && !flag_started && is_blank;
   assign parameter_end = byte_valid && mode_started == MODE_PARAMETER
-                         && (quoted ? is_quote || is_line_end : is_line_end || is_blank || is_semicolon);
-  assign close = held ? flag_now : dashes == 2'd2;
-  assign delimiter_hash = held ? stack_now[pending_now] : dashes == 2'd1 ? hash_one_dash : hash_started;
+                         && (quoted ? is_quote || is_line_end
+                                    : is_line_end || is_semicolon || is_blank && hash_started != 9'd0);
 
   // STACK SEARCH
   // Both hash candidates are compared at once and picked afterwards, to keep the
   // compare off the end of the pending-dash logic. An entry in use is never 0, so the
   // dashed compare takes the step before its zero fix-up and checks that case apart,
   // and a string started in this cycle is empty and searched for nothing, which keeps
-  // the events off the compare. A held result stands in for the search.
+  // the events off the compare.
   logic       searching;
   logic [3:0] level_match;
+  logic       whole_found;
+  logic [1:0] whole_level;
   logic       level_found;
   logic [1:0] level;
+  logic       close;
+  logic [8:0] delimiter_hash;
 
-  assign searching = mode_now == MODE_DELIMITER && !flag_now;
+  assign searching = mode_now == MODE_DELIMITER || mode_now == MODE_HELD;
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_search
     logic plain_match;
@@ -194,20 +198,27 @@ module boundary_unit
 
     assign plain_match = stack_now[entry] == hash_now;
     assign dashed_match = stack_now[entry] == mixed_one_dash
-                          || stack_now[entry] == 9'd1 && mixed_one_dash == 9'd0;
-    assign level_match[entry] = held ? pending_now == entry
-                                     : searching && depth_now > entry && (dashes == 2'd1 ? dashed_match : plain_match);
+                          || stack_now[entry] == {1'b0, CHAR_DASH} && mixed_one_dash == 9'd0;
+    assign level_match[entry] = searching && depth_now > entry && (dashes == 2'd1 ? dashed_match : plain_match);
   end
 
   always_comb begin
-    level_found = |level_match;
-    level = 2'd0;
+    whole_found = |level_match;
+    whole_level = 2'd0;
     for (int entry = 0; entry < 4; entry++) begin
       if (level_match[entry]) begin
-        level = entry[1:0];
+        whole_level = entry[1:0];
       end
     end
   end
+
+  // A held match serves only when the whole line matches nothing. Without either no
+  // record is made, so each pick below is steered by the search result alone, which
+  // keeps the mode decode off the end of the compare.
+  assign level_found = whole_found || held;
+  assign level = whole_found ? whole_level : pending_now;
+  assign close = whole_found ? dashes == 2'd2 : flag_now;
+  assign delimiter_hash = whole_found ? (dashes == 2'd1 ? hash_one_dash : hash_started) : stack_now[pending_now];
 
   // NEXT STATE OF THE CONTEXT
   // Fields out of use are cleared, so a saved state has one encoding.
@@ -251,6 +262,8 @@ module boundary_unit
             end
           end
         end
+      end else if (held) begin
+        hash_next = hash_with_byte;
       end else if (first_blank) begin
         hash_next = hash_with_byte;
         mode_next = level_found ? MODE_HELD : MODE_DELIMITER;
@@ -259,14 +272,12 @@ module boundary_unit
       end else if (is_blank) begin
         hash_next = hash_with_byte;
       end else if (is_dash && dashes != 2'd2) begin
-        mode_next = MODE_DELIMITER;
         pending_next = dashes + 2'd1;
         flag_next = 1'b0;
       end else if (is_dash) begin
         hash_next = hash_one_dash;
       end else begin
         hash_next = hash_with_byte;
-        mode_next = MODE_DELIMITER;
         pending_next = 2'd0;
         flag_next = 1'b0;
       end
@@ -291,7 +302,7 @@ module boundary_unit
         end
       end else if (!quoted && is_quote && hash_started == 9'd0) begin
         flag_next = 1'b1;
-      end else begin
+      end else if (quoted || !is_blank) begin
         hash_next = hash_with_byte;
       end
     end
