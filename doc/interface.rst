@@ -156,9 +156,9 @@ these rules as follows.
 
 Other violations (``segment_bytes`` of 0 or above 32, a first beat of a two-beat segment with fewer
 than 32 bytes, a second beat of a different flow) give an undefined match result for that segment
-but never stop the engine. The segment still ends with its state return, within the time that a
-legal segment of the same beats takes, and every later segment is answered. The sender must not
-make them.
+but never stop the engine. A beat with a count of 0 is walked as one byte and one above 32 as 32
+bytes, so the segment still ends with its state return and every later segment is answered. The
+sender must not make them.
 
 Records
 =======
