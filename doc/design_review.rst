@@ -16,7 +16,8 @@ who had only the requirements, the plan and the change. R25 to R27 came from a r
 requirements, the specification and the change, before the grade's layouts were signed off.
 R28 to R32 came from a review of the control clock's pulse gate and the state macros' scaling to
 each corner, and R33 to R39 from a review of the boundary unit's mended rules, each by a reviewer
-who had only the requirements, the specification and the change, before their layouts.
+who had only the requirements, the specification and the change, before their layouts. R37 and
+R39 are limitations that the specification states rather than fixes.
 
 The testbench runs are named by their ``+test=`` argument, and the seeds are those of the bench's
 run list. A run named here passes when every record and state return it checks matches the
@@ -385,3 +386,54 @@ the macro's typical-only view.
      - minor
      - The documents and comments say what is true.
      - ``make check-docs``; the joint reset probe in the run record
+   * - R33
+     - With blanks hashed inside a delimiter string, a line with text after the boundary and a
+       blank, such as ``--b x`` with ``b`` open, gave no record, where it had matched before. RFC
+       2046, section 5.1.1, lets a receiver take the boundary in its entirety after the CRLF as
+       enough, so a mail client may split the part where the engine does not.
+     - serious
+     - The match found at the line's first blank is held to the line's end while hashing goes
+       on. At CR or LF the whole line's own match wins, and otherwise the held one is used.
+     - ``+test=boundary_space``; the reference model's self-test
+   * - R34
+     - A hash step that maps 0 to 1 collides strings that differ only in the lowest bit of one
+       byte (``5_-`` and ``5_,``), so numbered boundaries that share an ID collided far above the
+       stated rate.
+     - minor
+     - A step whose result would be 0 gives the byte itself, or 1 for a NUL byte. The rate is
+       about d/511.
+     - the reference model's self-test (hash checks); ``+test=boundary_hash``
+   * - R35
+     - A padded close delimiter at the very end of a flow, with no line end, leaves the final
+       state in the held mode with a match that never completed.
+     - minor
+     - *Match engine interface*, section Saved state, says what software may read from such a
+       final state.
+     - the reference model's self-test
+   * - R36
+     - ``boundary= "b"``, with a blank before the value, counted the value as empty and pushed
+       nothing, so no delimiter line of that boundary matched. RFC 822 allows white space
+       between the tokens of a structured field.
+     - serious
+     - In parameter mode a blank is skipped while nothing has been hashed and no quote is open.
+     - the reference model's self-test; ``+test=boundary_space``
+   * - R37
+     - A boundary that ends in ``--`` (``boundary="d --"``) is always taken as a close of ``d``,
+       and an escaped quote in a quoted value (``"a\"b"``) hashes ``a\``.
+     - minor
+     - No fix. The specification, section Boundary unit, states both as limitations.
+     - none
+   * - R38
+     - The design review's S2 still gave d/512, the interface spoke of two hash modes where there
+       are three, and the specification said that a string is empty exactly when its hash is 0,
+       which is false while dashes are pending.
+     - minor
+     - The documents say what is true.
+     - ``make check-docs``
+   * - R39
+     - The held mode has no bits left for pending dashes, so a line that ends in ``--`` after a
+       held match is never a close: with ``s`` open inside ``s b``, the line ``--s b--`` takes the
+       held ``s`` and does not close ``s b``.
+     - minor
+     - No fix. The specification, section Boundary unit, states it as a limitation.
+     - none
