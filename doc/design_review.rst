@@ -5,7 +5,8 @@ Match engine design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it and recomputing its budgets. A second review followed once the formats, the walk rules
 and the reset rules were fixed. Every finding below was shown with its failing case, and every one
-was fixed without easing a requirement. Findings R1 to R14 come from the first review and S1 to S5
+but R37 and R39, which the specification states as limitations, was fixed without easing a
+requirement. Findings R1 to R14 come from the first review and S1 to S5
 from the second. R15 was found by the throughput model after both reviews and changed the
 architecture (per-macro arbitration). R16 came from the partition's first layouts and changed its
 port budgets. Both changes were then reviewed by a reviewer who had only the requirements and the
@@ -16,8 +17,7 @@ who had only the requirements, the plan and the change. R25 to R27 came from a r
 requirements, the specification and the change, before the grade's layouts were signed off.
 R28 to R32 came from a review of the control clock's pulse gate and the state macros' scaling to
 each corner, and R33 to R39 from a review of the boundary unit's mended rules, each by a reviewer
-who had only the requirements, the specification and the change, before their layouts. R37 and
-R39 are limitations that the specification states rather than fixes.
+who had only the requirements, the specification and the change, before their layouts.
 
 The testbench runs are named by their ``+test=`` argument, and the seeds are those of the bench's
 run list. A run named here passes when every record and state return it checks matches the
