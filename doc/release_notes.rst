@@ -2,6 +2,47 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 of the match engine is the commit that the README names. It mends four faults at the
+engine's ports, clocks the control domain through a pulse gate so that the divider register is
+an ordinary core register, scales the state macros to each corner from the kit's own cells, and
+lays both levels out again at the 1.6 GHz grade. Every limit of 1.3 stays, and the same layouts
+serve the 1.45 GHz grade.
+
+What changed
+------------
+
+* AXI4-Lite slave: an access is open from the control edge that takes its last transfer until its
+  B or R is accepted, and no AW, W or AR is taken while one is open. A register access counts as
+  well as a table access.
+* Segments: a beat ends at its byte 31 whatever ``segment_bytes`` says, and a count of 0 walks one
+  byte, so a malformed beat no longer leaves its context walking.
+* Boundaries (*Match engine specification*, section Boundary unit): only the empty string hashes
+  to 0, so every boundary is pushed; blanks inside a delimiter line are hashed, and only blanks
+  before its line end are padding; a match found at the line's first blank is kept to the line
+  end; blanks between ``boundary=`` and its value are skipped. The saved state keeps its 64 bits
+  and one encoding, with hash mode 3 for a delimiter line that holds a match.
+* Control clock: a clock gate passes every other core pulse, enabled by the divider register. The
+  generated clock has the edges 1, 2 and 5 of ``core_clk`` (half a core period high), and its
+  rising edges stand where those of release 1.3 stood, so ``control_phase`` is unchanged.
+* Timing of the state macros: their typical view is scaled to SS by 1.62 and to FF by 0.66, with
+  setup checks scaled by 1.76 and hold checks by 1.87 at SS and 1.07 at FF
+  (``constraints/state_macro.tcl``, inlined in the hand-off's partition constraints).
+
+For a chip that holds release 1.3
+---------------------------------
+
+* Pins and LEF: unchanged.
+* GDS, netlists and views: new layouts inside the same outlines. The chip must take the 1.4 views
+  and time the block again.
+* Constraints: ``match_engine_func.sdc`` defines ``control_clk`` with ``-edges {1 2 5}`` on the
+  buffer after the pulse gate. The chip's AXI4-Lite master keeps aligning to ``control_phase``.
+* Software: table data loaded for boundary matching needs no change. Saved states of flows in
+  flight across the update can hold the old hash of a boundary whose hash step met 0, and then
+  miss its delimiter lines, so flows are best restarted.
+
 Release 1.3
 ===========
 
