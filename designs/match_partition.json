@@ -62,11 +62,7 @@
       "+test=joint_reset +seed=2 +period_ns=0.625",
       "+test=reset_sweep +period_ns=0.625",
       "+test=protocol +period_ns=0.625",
-      "+test=quiet +period_ns=0.625",
-      "+test=access_order +period_ns=0.625",
-      "+test=bad_length +period_ns=0.625",
-      "+test=boundary_hash +period_ns=0.625",
-      "+test=boundary_space +period_ns=0.625"
+      "+test=quiet +period_ns=0.625"
     ]
   },
   "spec": "doc/specification.rst",
