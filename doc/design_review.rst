@@ -20,9 +20,10 @@ each corner, and R33 to R39 from a review of the boundary unit's mended rules, e
 who had only the requirements, the specification and the change, before their layouts.
 
 The testbench runs are named by their ``+test=`` argument, and the seeds are those of the bench's
-run list. A run named here passes when every record and state return it checks matches the
-reference model. Layout figures come from the run records and are estimates where they rest on
-the macro's typical-only view.
+run list. A phase runs after the test of its run, in the same simulation, and is named with it
+(``boundary_space`` of ``+test=directed``). A run named here passes when every record and state
+return it checks matches the reference model. Layout figures come from the run records and are
+estimates where they rest on the macro's typical-only view.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +395,8 @@ the macro's typical-only view.
      - serious
      - The match found at the line's first blank is held to the line's end while hashing goes
        on. At CR or LF the whole line's own match wins, and otherwise the held one is used.
-     - ``+test=boundary_space``; the reference model's self-test
+     - ``boundary_space`` and ``boundary_contexts`` of ``+test=directed``; the reference model's
+       self-test
    * - R34
      - A hash step that maps 0 to 1 collides strings that differ only in the lowest bit of one
        byte (``5_-`` and ``5_,``), so numbered boundaries that share an ID collided far above the
@@ -402,7 +404,7 @@ the macro's typical-only view.
      - minor
      - A step whose result would be 0 gives the byte itself, or 1 for a NUL byte. The rate is
        about d/511.
-     - the reference model's self-test (hash checks); ``+test=boundary_hash``
+     - the reference model's self-test (hash checks); ``boundary_hash`` of ``+test=directed``
    * - R35
      - A padded close delimiter at the very end of a flow, with no line end, leaves the final
        state in the held mode with a match that never completed.
@@ -416,7 +418,8 @@ the macro's typical-only view.
        between the tokens of a structured field.
      - serious
      - In parameter mode a blank is skipped while nothing has been hashed and no quote is open.
-     - the reference model's self-test; ``+test=boundary_space``
+     - the reference model's self-test; ``boundary_space`` and ``boundary_contexts`` of
+       ``+test=directed``
    * - R37
      - A boundary that ends in ``--`` (``boundary="d --"``) is always taken as a close of ``d``,
        and an escaped quote in a quoted value (``"a\"b"``) hashes ``a\``.
