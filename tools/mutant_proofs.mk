@@ -8,7 +8,7 @@ MUTANT_CASES := tests/cases/mutants
 MUTANT_PROOF_SCRIPT := tools/mutant_proof.sh
 MUTANT_PROOF_WALL_S := 600
 MUTANT_PROOFS := table_port_write_data bank_crossbar_table_wait walker_post_event_delimiter \
-  boundary_unit_quoted_reset boundary_unit_delimiter_end
+  boundary_unit_flag_reset
 MUTANT_ENV = EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) PROOF_WALL_S=$(MUTANT_PROOF_WALL_S)
 
 # Arguments: mutant, top, files under rtl/, harness, reset, mode, constants, candidate parameters.
@@ -43,11 +43,13 @@ $(eval $(call mutant_proof,bank_crossbar_table_wait,bank_crossbar,match_pkg.sv b
 # extra event that it gives the unit in every cycle after a reset edge.
 $(eval $(call mutant_proof,walker_post_event_delimiter,boundary_harness,$(BOUNDARY_FILES),$(BOUNDARY_HARNESS),\
   reset_request,reset,,EXTRA_DELIMITER=1))
-$(eval $(call mutant_proof,boundary_unit_quoted_reset,boundary_harness,$(BOUNDARY_FILES),$(BOUNDARY_HARNESS),\
-  reset_request,reset,,))
-$(eval $(call mutant_proof,boundary_unit_delimiter_end,boundary_unit,$(BOUNDARY_FILES),,reset,reset,,))
 
-# A mutant that the bench kills, on the harness of the two boundary unit proofs.
+# The last register of the flag ring keeps loading from the one before it during a reset, which
+# has cleared that one by the second reset edge.
+$(eval $(call mutant_proof,boundary_unit_flag_reset,boundary_harness,$(BOUNDARY_FILES),$(BOUNDARY_HARNESS),\
+  reset_request,reset,,))
+
+# A mutant that the bench kills, on the same harness.
 $(eval $(call mutant_proof,boundary_unit_quoted_now,boundary_harness,$(BOUNDARY_FILES),$(BOUNDARY_HARNESS),\
   reset_request,reset,,))
 
@@ -61,7 +63,7 @@ mutant-proofs:
 	done; \
 	exit $$failed
 
-# The proof must fail on a mutant that the bench kills (quoted_now stuck at 0).
+# The proof must fail on a mutant that the bench kills (the quote flag read as 0).
 mutant-proof-bad:
 	! $(MAKE) --no-print-directory mutant-proof-boundary_unit_quoted_now > /dev/null 2>&1
 	grep -E '^mutant netlist against the mutant: EQUIVALENT' $(MUTANT_DIR)/boundary_unit_quoted_now/proof.log
