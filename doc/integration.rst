@@ -10,10 +10,13 @@ grade on the same layouts) and divides its own 800 MHz control clock from it (72
 east edge, and AXI4-Lite, clock, resets and scan sit on the south edge. What the ports do is given
 in *Match engine interface*, and the design behind them in *Match engine specification*.
 
-Unless a line names another run, the figures below come from the release 1.3 run named in the
-README, which is ``make signoff`` in a clean clone: the hand-off check, the clock tree check, the
-drop sum and the drop-in trial on that run. They must be read again from the same places after
-each new layout.
+Unless a line names another run, the figures below come from the release 1.3 run, which was
+``make signoff`` in a clean clone: the hand-off check, the clock tree check, the drop sum and the
+drop-in trial on that run. Release 1.4 has new layouts, and its own figures for these checks stand
+in the README's table and in ``runs/`` (``clock_tree.txt``, ``ir_total.txt``, ``read_path.txt``);
+the tables below have not been read again from its run. In release 1.4 the views ask 2.5 to 5.1 ps
+more hold than the layout on ``segment_valid`` and ``state_ready``, which the chip may take as
+they are, since they err on the safe side.
 
 Two engines on one chip
 =======================

@@ -351,3 +351,43 @@ so every figure here is an estimate.
      - 0
      - 3,882 um2 cells
      - d7c7a4f
+   * - ``release_1_4``, run A
+     - top
+     - sign-off slack on the routed database
+     - -57.0
+     - not recorded
+     - +11.6
+     - not recorded
+     - 0
+     - not recorded
+     - a5c767f
+   * - ``release_1_4``, run C
+     - top
+     - sign-off slack on the routed database
+     - -11.1
+     - -12.4
+     - +2.3
+     - not recorded
+     - 0
+     - not recorded
+     - 86a47bf
+   * - ``release_1_4``
+     - partition
+     - release run, whole sign-off with ``--record``, SIGNOFF PASS
+     - +14.1
+     - 0
+     - +4.6
+     - not recorded
+     - 0
+     - 11,079 um2 cells
+     - 5059b44
+   * - ``release_1_4``
+     - top
+     - release run, whole sign-off with ``--record``, SIGNOFF PASS
+     - +3.1
+     - 0
+     - +2.3
+     - not recorded
+     - 0
+     - 3,854 um2 cells
+     - 5059b44

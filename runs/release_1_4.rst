@@ -113,6 +113,10 @@ optimistic by up to 8.4 ps on other arcs, turning them off on both sides hides t
 assigning the layout's early delays at the 783 gates where one port reaches two pins moved a
 6 ps gap to ``record_ready``. The miss stands in ``signoff/pending``.
 
+The release run, ``make signoff`` in a clean clone, built the same layouts as run D (the
+partition's routed DEF was byte for byte the same) and ended in SIGNOFF PASS at both levels. The
+drop-in trial's timing check found the same two arcs in both engines.
+
 Not run
 -------
 
