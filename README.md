@@ -22,15 +22,17 @@ layout runs and *Release notes*, section Release 1.4, what a chip that holds 1.3
 A clean clone of the integration commit ffee93d, whose RTL, constraints and flow are those of
 5059b44, built both levels to GDS and views with an empty build folder. The clone was then moved
 to 5059b44, whose further changes are the testbench's phases, test cases, mutant proofs and
-documents (no stage key changed, so no stage was redone), and `make signoff` ran there: the whole
+documents (no stage key changed, so no layout stage was redone), and `make signoff` ran there in
+5,227 s: the whole
 sign-off at the partition and then at the top with `--record`, the project's own checks, the read
 path, the hand-off, the south-edge wire report, the drop-in trial and the 1.45 GHz timing run, on
 15 threads with the layout steps at 4 and the sign-off at 8. Both levels ended in **SIGNOFF
 PASS** at 625 ps (28 checks at the partition and 29 at the top), and every project check passed
-but the top's hand-off check, which fails on two input hold arcs where the view asks 2.5 to 5.1 ps
-more than the layout (below; `signoff/pending`). A CI dry run (`.ci/run` in another clean clone of
-5059b44 with an empty HOME) gave 23 passed and 0 failed in 2,239 s, beside the sign-off run.
-`make release` was not run on 1.4.
+but the top's hand-off check and the drop-in trial's timing check, which fail on two input hold
+arcs where the views ask 2.5 to 5.1 ps more than the layout (below; `signoff/pending`). A CI dry
+run (`.ci/run` in another clean clone of 5059b44 with an empty HOME) gave 23 passed and 0 failed
+in 2,239 s, beside the sign-off run. `make release` was not run on 1.4. The commits after 5059b44
+add run records and documents only.
 
 **Release 1.2 is the code of commit c0658c0** (records up to 8f9def3; `runs/release_1_2.rst`),
 **release 1.1 is commit d5aad90** (code of 639ddd2) and **release 1.0 is commit 8045ac2**.
