@@ -155,7 +155,9 @@ Interface slack in the trial
 The trial timed every port with the budgets of the requirements at its own pins, against each
 engine's mean arrival, on the views and on the netlist with both engines' parasitics. The slack
 is the room left for the chip's wiring beyond the trial's. On the west and east edges the two
-readings agree within 1.60 ps. The worst slack through the views is:
+readings agree within 0.63 ps, but for the hold of ``segment_valid`` and the ready inputs, where
+the views ask up to 5.08 ps more (section Hand-off check). The worst slack through the views on
+the release 1.4 build is:
 
 .. list-table::
    :header-rows: 1
@@ -166,21 +168,21 @@ readings agree within 1.60 ps. The worst slack through the views is:
      - TT setup / hold
      - FF setup / hold
    * - segment inputs
-     - 48.00 / 73.74 ps
-     - 126.96 / 51.41 ps
-     - 166.27 / 29.88 ps
+     - 45.19 / 77.76 ps
+     - 121.35 / 52.22 ps
+     - 162.55 / 38.25 ps
    * - ``record_ready``, ``state_ready``
-     - 49.75 / 62.37 ps
-     - 121.60 / 41.33 ps
-     - 156.59 / 30.67 ps
+     - 36.38 / 51.22 ps
+     - 105.44 / 33.08 ps
+     - 137.87 / 24.59 ps
    * - ``segment_ready``
-     - 61.51 / 98.88 ps
-     - 126.03 / 63.37 ps
-     - 164.04 / 43.64 ps
+     - 80.21 / 100.63 ps
+     - 140.83 / 68.01 ps
+     - 176.71 / 48.35 ps
    * - records and state returns
-     - 48.58 / 87.13 ps
-     - 116.82 / 60.75 ps
-     - 157.23 / 40.40 ps
+     - 25.93 / 106.18 ps
+     - 108.11 / 74.78 ps
+     - 154.91 / 54.96 ps
 
 The south-edge ports are given in ``runs/drop_in.rst`` with their unrepeated channel wires. The
 views' output tables hold loads of 0.15, 5.76, 46.08 and 92.16 fF, and between those points they
@@ -287,7 +289,7 @@ register and macro clock pin with a macro's own insertion from its view. The che
 Liberty table at the same slews and load. Both sides come from the same layout and the same timing
 engine, so what is left is the tables' linear interpolation between their points and the
 difference between the view session's own extraction and the final parasitics. That came to at
-most 1.11 ps at the partition in release 1.3 (1.99 ps in 1.1, before each input's first cell stood
+most 0.70 ps at the partition in release 1.4 (1.99 ps in 1.1, before each input's first cell stood
 at its pin). We allow 2.0 ps, which is 0.3% of the period and a tenth of the setup uncertainty.
 
 ``make handoff-check-bad`` runs the check on a copy of the top's views with one fault of each kind
@@ -296,12 +298,7 @@ width in the netlist, a pin of the wrong direction, a signal pin on M8, two pins
 slow view's insertion 40 ps short, an output 25 ps later in the layout than in its view, and an
 instance of a withdrawn shape.
 
-In the release 1.3 run ``make handoff`` stopped before the check, on a test of the partition's
-constraint files that took the grade file's name in a comment for the line that sources it. That
-test now looks for the line alone, and the figures below are from ``make handoff`` run again on
-the same build.
-
-.. list-table:: Hand-off check on the release 1.3 build
+.. list-table:: Hand-off check on the release 1.4 build
    :header-rows: 1
    :widths: 34 33 33
 
@@ -318,9 +315,10 @@ the same build.
      -
      - 798 pins agree
    * - port timing, every corner
-     - 2,168 arcs, at most 1.11 ps apart
-     - 1,294 arcs, at most 0.83 ps apart at SS and TT. Fails at FF on ``segment_valid`` hold
-       (217.20 ps in the view, 215.06 ps in the layout, 2.14 ps apart)
+     - 2,168 arcs, at most 0.70 ps apart
+     - every arc but two within 0.75 ps. Fails on ``segment_valid`` and ``state_ready`` hold at
+       every corner, where the view asks 2.5 to 5.1 ps more than the layout (299.83 against
+       294.73 ps and 295.88 against 291.95 ps at SS)
    * - clock insertion, every corner
      - pass
      - pass
@@ -331,9 +329,11 @@ the same build.
      - pass
      - fail
 
-The top's check fails, so that run wrote no ``manifest.txt``. At FF the top's view asks 2.14 ps
-more hold at ``segment_valid`` than its layout does, which is past the 2.0 ps that the check
-allows.
+The top's check fails, so that run wrote no ``manifest.txt``. The timing model writer speeds up a
+gate's arc whenever two of its inputs are reached from one port, whatever their arrival gap, where
+the layout's timing does so only for inputs that arrive together. On the two inputs above it
+drops the delay of one AO32 arc by about 5 ps, so the views ask more hold than the block needs.
+The chip can use them as they are.
 
 Five AXI4-Lite outputs (``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
 ``s_axi_rvalid``) are launched by ``control_clk`` registers and by the control reset register on
@@ -396,12 +396,13 @@ constraints' BUFx2 driving ``clk``) reads:
      - 26.8 ps
 
 The top's Liberty gives the insertion as a function of the slew at ``clk``, and the chip reads it
-there. At 20 ps of slew the latest sink is at 459.57 ps (SS), 353.57 ps (TT) and 292.90 ps (FF)
-for a rising clock. The clock tree check reads more because its BUFx2 driver adds its own delay
-and slew. The earliest sink of the view is at 123.97 ps (SS). No register takes the clock at the
-pin; the early figure is the pulse gate's, which is no register. The partition's own Liberty gives 265.44 ps (SS),
-197.86 ps (TT) and 159.78 ps (FF) from its pin at 20 ps. These view figures rest on the macro's
-typical-only view.
+there. In release 1.4, at 20 ps of slew, the latest sink is at 422.52 ps (SS), 328.47 ps (TT) and
+277.42 ps (FF) for a rising clock, and the earliest at 350.35 ps (SS). The clock tree check reads
+more because its BUFx2 driver adds its own delay and slew. No register takes the clock near the
+pin: the divider register hangs on the top's core tree, and the pulse gate, which takes the clock
+about 150 ps after the pin, is no register. The partition's own Liberty gives 240.80 ps (SS),
+182.42 ps (TT) and 151.77 ps (FF) from its pin at 20 ps. These view figures rest on the macro's
+scaled typical view.
 
 The 785 top registers that launch beats and table requests into the partitions are clocked about
 30 ps ahead of the partitions' mean register arrival. Every other top register is brought to the
