@@ -14,7 +14,8 @@ Unless a line names another run, the figures below come from the release 1.3 run
 ``make signoff`` in a clean clone: the hand-off check, the clock tree check, the drop sum and the
 drop-in trial on that run. Release 1.4 has new layouts, and its own figures for these checks stand
 in the README's table and in ``runs/`` (``clock_tree.txt``, ``ir_total.txt``, ``read_path.txt``);
-the tables below have not been read again from its run. In release 1.4 the views ask 2.5 to 5.1 ps
+the hand-off check, the trial's interface slack and the views' insertion below are read from its
+run, and the other tables, which name release 1.3, have not been read again. In release 1.4 the views ask 2.5 to 5.1 ps
 more hold than the layout on ``segment_valid`` and ``state_ready``, which the chip may take as
 they are, since they err on the safe side.
 
