@@ -14,8 +14,9 @@ Unless a line names another run, the figures below come from the release 1.3 run
 ``make signoff`` in a clean clone: the hand-off check, the clock tree check, the drop sum and the
 drop-in trial on that run. Release 1.4 has new layouts, and its own figures for these checks stand
 in the README's table and in ``runs/`` (``clock_tree.txt``, ``ir_total.txt``, ``read_path.txt``);
-the hand-off check, the trial's interface slack and the views' insertion below are read from its
-run, and the other tables, which name release 1.3, have not been read again. In release 1.4 the views ask 2.5 to 5.1 ps
+the hand-off check, the trial's interface slack, the clock tree check, the views' insertion, the
+1.45 GHz timing and the static drop below are read from its run, and the other tables, which name
+release 1.3, have not been read again. In release 1.4 the views ask 2.5 to 5.1 ps
 more hold than the layout on ``segment_valid`` and ``state_ready``, which the chip may take as
 they are, since they err on the safe side.
 
@@ -350,7 +351,7 @@ Clock
 The clock root enters at ``clk`` on M7 in the centre of the south edge. The top's tree runs up an
 M7 trunk to the middle channel, where each column's pair of partition clock pins shares one tap,
 reached through a feed buffer over the same length of wire as the others. The six partition pins
-meet within 8 ps at every corner (2.1 ps at SS, 3.4 ps at TT and 5.5 ps at FF in release 1.3),
+meet within 8 ps at every corner (4.0 ps at SS, 3.6 ps at TT and 3.4 ps at FF in release 1.4),
 which the partitions' hold budgets count on.
 The control clock's pulse gate takes the clock from the pin through the delay cells that bring
 the control registers level with the core registers (about 150 ps at SS), and ``control_clk``
@@ -361,7 +362,7 @@ The insertion caps are there to balance the block with its neighbours on the chi
 The clock tree check across the hierarchy (``make check-clock-tree``, without derates, with the
 constraints' BUFx2 driving ``clk``) reads:
 
-.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release 1.3 run
+.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release 1.4 run
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -372,29 +373,29 @@ constraints' BUFx2 driving ``clk``) reads:
      - FF
    * - ``core_clk``, latest sink
      - 650 ps
-     - 493.2 ps
-     - 377.6 ps
-     - 313.6 ps
+     - 457.5 ps
+     - 352.3 ps
+     - 295.6 ps
    * - ``control_clk``, latest sink
      - 765 ps
-     - 458.8 ps
-     - 327.6 ps
-     - 252.1 ps
-   * - ``core_clk`` skew across the block
+     - 416.4 ps
+     - 298.2 ps
+     - 230.1 ps
+   * - ``core_clk`` skew across the block, the divider register counted
      - 120 ps
-     - 62.0 ps
-     - 52.3 ps
-     - 47.8 ps
+     - 59.4 ps
+     - 50.4 ps
+     - 49.5 ps
    * - partition, pin to latest sink
      - 380 ps
-     - 264.1 ps
-     - 195.9 ps
-     - 157.8 ps
+     - 238.7 ps
+     - 180.2 ps
+     - 149.7 ps
    * - skew within a partition
      - 60 ps
-     - 34.2 ps
-     - 28.3 ps
-     - 26.8 ps
+     - 41.7 ps
+     - 35.6 ps
+     - 36.8 ps
 
 The top's Liberty gives the insertion as a function of the slew at ``clk``, and the chip reads it
 there. In release 1.4, at 20 ps of slew, the latest sink is at 422.52 ps (SS), 328.47 ps (TT) and
@@ -419,9 +420,9 @@ arrival. The chip times its side of each port from that point.
 The views, the clock insertion and the port budgets below are given in ps and serve both speed
 grades. At 1.45 GHz (689.6 ps) each port path has 64.6 ps more of the period inside the block
 (129.2 ps on the ``control_clk`` ports), and the outside budgets stay as they are. ``make
-grade-timing`` times the same layouts at 689.6 ps. In the release 1.3 run the slack checks of the
+grade-timing`` times the same layouts at 689.6 ps. In the release 1.4 run the slack checks of the
 partition and the top and flat timing across the hierarchy passed in both modes at every corner,
-with flat timing at 73.1 ps of setup at SS and 2.9 ps of hold at FF (shift mode) at worst.
+with flat timing at 66.1 ps of setup at SS and 4.6 ps of hold at FF at worst.
 
 .. list-table:: Port budgets (outside the block)
    :header-rows: 1
@@ -601,7 +602,7 @@ The static IR-drop limit of 3% per rail is shared between the levels: 0.5% to th
 (``scripts/bump_sources.py``). A chip grid that feeds the block more sparsely than that must be
 checked again. The SRAM current is taken as 2.0 mW per macro, 192 mW for the 96 macros.
 
-.. list-table:: Static drop, release 1.3 run (``runs/ir_total.txt``)
+.. list-table:: Static drop, release 1.4 run (``runs/ir_total.txt``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -611,19 +612,20 @@ checked again. The SRAM current is taken as 2.0 mW per macro, 192 mW for the 96 
      - sum
      - left for the chip
    * - VDD
-     - 0.418%
-     - 1.717%
-     - 2.135%
-     - 0.865%
+     - 0.494%
+     - 1.582%
+     - 2.076%
+     - 0.924%
    * - VSS
-     - 0.412%
-     - 1.721%
-     - 2.132%
-     - 0.868%
+     - 0.497%
+     - 1.613%
+     - 2.109%
+     - 0.891%
 
-The top uses 1.717% and 1.721% of its 2.5%. At the 1.6 GHz workload the block draws 793.4 mW at
-the typical corner, 128.7 mW of it in each partition. At 0.63 V that is 1.259 A per rail, about
-21.3 mA on each of the 59 VDD straps, so the chip's 0.865% on VDD is 5.45 mV. The partition's LEF
+The top uses 1.582% and 1.613% of its 2.5%, and the partition 0.494% and 0.497% of its 0.5%. At
+the 1.6 GHz workload the block draws 790.6 mW at the typical corner, 128.4 mW of it in each
+partition. At 0.63 V that is 1.255 A per rail, about 21.3 mA on each of the 59 VDD straps, so the
+chip's 0.924% on VDD is 5.82 mV. The partition's LEF
 writes each M6 supply strap as 5.4 um pieces, one for each of the top's M7 straps, so that a drop
 analysis above it draws the partition's current where the straps take it.
 

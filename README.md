@@ -156,8 +156,8 @@ Open, and misses that we do not close:
   proofs (the flag ring's, drawn at both levels, from the specification's 16-cycle reset on), and
   three change only what the specification leaves free. The walker mutant's proof rests on
   reading the RTL for the walker.
-- The integration notes' trial, insertion and drop tables still give release 1.3's figures where
-  they name that run.
+- The integration notes' trial sink arrivals and south-edge slews still give release 1.3's
+  figures where they name that run.
 
 ## Using the repository
 
