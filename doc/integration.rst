@@ -74,11 +74,11 @@ signal pin out, joins the supplies, times the interface and merges the GDS
 * No chip cell may stand in the channel, except the repeaters below, nor within 5.2 um in front of
   the side-pin spans, so that the chip's router reaches each pin straight from outside.
 * The south-edge nets must be repeated in the channel. Unrepeated, the trial's wires of up to
-  about 330 um and 84.5 fF (its routed DEF and extracted parasitics) broke the views' own slew or load limit (320 ps of slew) at 275 of the
-  544 south pins. Release 1.2 read up to 897 ps of slew at SS on those wires, and the release 1.3
-  run gives no such figure. Over both readings 392 checks of the south ports left no room, 352 of
-  them at SS, where the resets, the scan inputs, ``control_phase`` and the AXI4-Lite inputs and
-  outputs all ran short. The chip's AXI4-Lite master, reset and scan controllers stand at the
+  about 330 um and 84.5 fF (its routed DEF and extracted parasitics) broke the views' own slew or
+  load limit (320 ps of slew) at 279 of the 544 south pins in release 1.4 (275 in 1.3). Release 1.2
+  read up to 897 ps of slew at SS on those wires, and later runs give no such figure. Over both
+  readings 361 checks of the south ports left no room in release 1.4, where the resets, the scan
+  inputs, ``control_phase`` and the AXI4-Lite inputs and outputs all ran short. The chip's AXI4-Lite master, reset and scan controllers stand at the
   channel's ends or the nets get repeaters within its 14 um.
 * ``make south-wires`` gives the longest unrepeated wire that each south pin drives or takes
   within the views' slew and load limits, with a BUFx2 driving each input and 4 fF at the end of
