@@ -31,8 +31,12 @@ PASS** at 625 ps (28 checks at the partition and 29 at the top), and every proje
 but the top's hand-off check and the drop-in trial's timing check, which fail on two input hold
 arcs where the views ask 2.5 to 5.1 ps more than the layout (below; `signoff/pending`). A CI dry
 run (`.ci/run` in another clean clone of 5059b44 with an empty HOME) gave 23 passed and 0 failed
-in 2,239 s, beside the sign-off run. `make release` was not run on 1.4. The commits after 5059b44
-add run records and documents only.
+in 2,239 s, beside the sign-off run. `make release` then ran in the same clone on commit 01de726
+(sign-off with the release bars, no stage redone, 4,388 s): both levels ended in SIGNOFF PASS with
+every figure within the committed record's bars (19 of 19 at the partition, 20 of 20 at the top),
+and the project's checks, the read path, the south-edge wire report and the 1.45 GHz timing passed
+again, with the hand-off and drop-in timing checks failing as above. The commits after 5059b44 add run records and
+documents only.
 
 **Release 1.2 is the code of commit c0658c0** (records up to 8f9def3; `runs/release_1_2.rst`),
 **release 1.1 is commit d5aad90** (code of 639ddd2) and **release 1.0 is commit 8045ac2**.
@@ -98,7 +102,8 @@ clock tree check, the drop sum, scan, four-state, threshold voltage share, floor
 shapes, the read path and the south-edge wire report passed (`runs/clock_tree.txt`,
 `runs/flat_timing.txt`, `runs/ir_total.txt`, `runs/read_path.txt`); the same layouts pass at
 689.6 ps (`runs/flat_timing_689p6.txt`). The top's hand-off check and the drop-in trial's timing
-check fail on two input hold arcs, listed in `signoff/pending`, and `make release` was not run.
+check fail on two input hold arcs, listed in `signoff/pending`. `make release` passed the release
+bars at both levels.
 
 Closed in release 1.4:
 
@@ -134,8 +139,7 @@ Open, and misses that we do not close:
   The model writer speeds up a gate's arc when two of its inputs are reached from one port,
   whatever their arrival gap, where the layout's timing does so only for inputs that arrive
   together. The views err on the safe side. Three attempts are in `runs/release_1_4.rst`.
-- `make release` was not run on 1.3 or 1.4, so the comparison with the committed record under the
-  release bars is open.
+- `make release` was not run on 1.3. On 1.4 it passed the release bars at both levels.
 - Timing margins are thin: the top's setup +3.1 ps and hold +2.3 ps, flat setup +1.5 ps at SS,
   the partition's hold +4.6 ps and its read path +14.1 ps at 625 ps. The macros' heavier scaling
   raised the partition's SLVT share from 13.3% to 21.8%.
