@@ -68,8 +68,9 @@ estimates where they rest on the macro's typical-only view.
        the old, and a control reset during a readback returns stale data as the next read's answer.
      - serious
      - One table access is outstanding and completes when every addressed partition answers. A
-       core reset ends it with SLVERR, a control reset drops its answers, and the reset lengths
-       cover the longest access.
+       core reset ends it with SLVERR unless its response is raised early in the reset (*Match
+       engine interface*, section AXI4-Lite registers), a control reset drops its answers, and the
+       reset lengths cover the longest access.
      - ``test=reset_sweep`` (a core, a control and a joint reset in every core cycle of a table write
        and of a readback; SLVERR or the written word, equal words in all partitions after a control
        reset, no stale answer to the next readback), and ``test=core_reset`` and

@@ -374,13 +374,14 @@ address steps by one after each broadcast, so an image loads as a stream of pair
 * After a core reset, software waits for ``STATUS[1]`` to read 0 before a table access or a read
   of ``DROPPED_BEATS``. A read of ``DROPPED_BEATS`` that starts while the core is in its
   internal reset (``STATUS[1]`` high) completes with SLVERR and data 0.
-* A core reset ends every table access that it meets with SLVERR. A write that the core side had
-  already sent to the partitions may have landed in some of them and not in others, and software
-  writes it again. An access whose last transfer is taken at a core edge at which ``rst_n`` is
-  low, or at the first edge at which it is high again, completes with SLVERR and writes nothing.
-  One taken at a later edge completes normally, even while ``STATUS[1]`` still reads 1. Depending
-  on the phase of ``control_clk``, an access taken at the first control edge after the release
-  can therefore end either way.
+* A core reset ends with SLVERR every table access whose B or R has not been raised by the third
+  core edge at which ``rst_n`` is low. One raised by then completes normally. A write that ends
+  with SLVERR may have landed in some partitions and not in others, and software writes it again.
+  An access whose last transfer is taken at a core edge at which ``rst_n`` is low, or at the first
+  edge at which it is high again, completes with SLVERR and writes nothing. One taken at a later
+  edge completes normally, even while ``STATUS[1]`` still reads 1. Depending on the phase of
+  ``control_clk``, an access taken at the first control edge after the release can therefore end
+  either way.
 * The core side takes each request from the control domain once, in a ``control_phase`` cycle. It
   drops table answers while the control reset is asserted, and takes no new request until the
   answers of an abandoned access are in.
@@ -472,8 +473,8 @@ Resets
        without a transfer, and they rise again only for segments sent after the reset.
      - The ports are unaffected.
    * - AXI4-Lite
-     - The registers answer and ``STATUS[1]`` is high. Table accesses and reads of
-       ``DROPPED_BEATS`` that meet the reset complete with SLVERR (section AXI4-Lite registers).
+     - The registers answer and ``STATUS[1]`` is high. Section AXI4-Lite registers gives which
+       table accesses and reads of ``DROPPED_BEATS`` complete with SLVERR.
      - Every ready and valid output is low, and the control registers clear.
    * - tables
      - The state words, the first-byte map and the filter are kept. The counters and
@@ -516,8 +517,10 @@ Where requests meet
    * - A new AW, W or AR arrives while an access is open.
      - It is not taken until the open access's B or R has been accepted.
    * - A core reset meets a table access.
-     - The access completes with SLVERR, whether it started during the reset or was cut by it.
-       Whether a cut write lands in a partition is free.
+     - The access completes with SLVERR if its B or R has not been raised by the third core edge
+       at which ``rst_n`` is low, whether it started during the reset or was cut by it. One raised
+       by then completes normally. Whether a write that ends with SLVERR lands in a partition is
+       free.
    * - A control reset meets a table access.
      - The access gets no response. The core side drops its answers and takes no new request until
        they are in. A write lands in all six partitions if the core side had taken it, and in none

@@ -641,12 +641,14 @@ Core reset alone
   third such edge they are low until the internal reset has ended (*Match engine interface*,
   section Resets).
 * After the reset the dispatcher expects a first beat, and drops and counts any other.
-* The control domain runs on. The table bridge answers every request that it sees in its reset
-  with an error at once and sends nothing to the partitions. A request reaches the bridge five
-  core edges after the access's last transfer, and the bridge is in reset up to the sixth core
-  edge after ``rst_n`` rises, so an access taken up to the first core edge after the release ends
-  with SLVERR, and one taken later completes normally. The outcomes at the ports are given in
-  *Match engine interface*, section AXI4-Lite registers.
+* The control domain runs on. The table bridge takes the internal reset at the third core edge at
+  which ``rst_n`` is low. From that edge it shows an error in place of any completion that the
+  slave has not yet taken, answers every request that it sees with an error at once and sends
+  nothing to the partitions. A request reaches the bridge five core edges after the access's last
+  transfer, and the bridge is in reset up to the sixth core edge after ``rst_n`` rises, so an
+  access taken up to the first core edge after the release ends with SLVERR, and one taken later
+  completes normally. The outcomes at the ports are given in *Match engine interface*, section
+  AXI4-Lite registers.
 
 Control reset alone
 -------------------
@@ -683,9 +685,10 @@ Minimum lengths
      - The top's units enter reset two cycles after the pin and the partitions' logic five cycles
        after it, and each stays in reset at least as long as the pin, the top's units four cycles
        longer. Every core register is then held in reset together for 16 cycles, which clears
-       every pipeline between them, the eight-entry item queues included. The 16 cycles span eight
-       control edges, so the control side sees the core reset and ends a cut table access with
-       SLVERR.
+       every pipeline between them, the eight-entry item queues included. The table bridge is
+       then in reset for at least ten control edges and answers every request that it sees with an
+       error, so a table access that the reset cuts still gets its response (*Match engine
+       interface*, section AXI4-Lite registers, gives which accesses end with SLVERR).
    * - control
      - 64 core cycles
      - The longest table access takes 40 core cycles from the partition's table port to its answer.
