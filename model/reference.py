@@ -103,14 +103,17 @@ class Boundary:
 
     def _search(self):
         """The stack search of a delimiter string that ends here; returns (level, close) or None."""
-        close = int(self.dashes == 2)
+        # with two dashes pending the line names a boundary as a close, or one that ends in
+        # two dashes as a delimiter; the entry nearest the top wins, a close on a tie
         value = self.value
-        if not close:
-            for _ in range(self.dashes):
-                value = hash_step(value, DASH)
+        for _ in range(self.dashes):
+            value = hash_step(value, DASH)
+        closed = self.value if self.dashes == 2 else None
         for level in range(self.depth - 1, -1, -1):
+            if self.stack[level] == closed:
+                return level, 1
             if self.stack[level] == value:
-                return level, close
+                return level, 0
         return None
 
     def _match(self, level, close):
@@ -457,11 +460,13 @@ def _delimiter_scan(text, start, stop):
 
 def _string_search(string, stack, close_allowed=True):
     """Level, close flag and hash of the open boundary that a delimiter string names, or None."""
-    close = close_allowed and string.endswith(b"--")
-    value = hash_string(string[:-2] if close else string)
+    value = hash_string(string)
+    closed = hash_string(string[:-2]) if close_allowed and string.endswith(b"--") else None
     for level in range(len(stack) - 1, -1, -1):
+        if stack[level] == closed:
+            return level, 1, closed
         if stack[level] == value:
-            return level, int(close), value
+            return level, 0, value
     return None
 
 

@@ -128,7 +128,7 @@ def random_keywords(rng):
 
 
 def random_text(rng, keywords, length):
-    boundaries = ["b1", "--b2", "----=_P", "q-", "Z9", "zz--zz", "h0C", "s b", "s  b", "t\tb", " c", "d --", "s"]
+    boundaries = ["b1", "--b2", "----=_P", "q-", "Z9", "zz--zz", "h0C", "s b", "s  b", "t\tb", " c", "d --", "s", "ab--"]
     pieces = []
     while sum(len(p) for p in pieces) < length:
         pick = rng.random()
@@ -197,6 +197,8 @@ BOUNDARY_TEXTS = [
      [(2, 13, 1, 0, 0), (1, 23, 1, 0, 0), (2, 36, 2, 0, 0), (1, 46, 2, 1, 0), (1, 53, 1, 0, 0),
       (1, 62, 0, 0, 1)]),
     (b'boundary="b"\r\n\r\n--b\r\n--b-- ', [(2, 11, 1, 0, 0), (1, 19, 1, 0, 0)]),
+    (b'Content-Type: multipart/mixed; boundary="ab--"\r\n\r\n--ab--\r\nbody\r\n--ab--  \r\nmore\r\n--ab----\r\n',
+     [(2, 45, 1, 0, 0), (1, 56, 1, 0, 0), (1, 72, 1, 0, 0), (1, 88, 0, 0, 1)]),
 ]
 
 
@@ -222,7 +224,7 @@ def check_boundary_texts():
     failures = sum(records[flow] != want for (flow, _), (_, want) in zip(flows, BOUNDARY_TEXTS))
 
     # a padded close at the end of a flow leaves the match held
-    held = final[flows[-1][0]]
+    held = final[flows[3][0]]
     failures += (held.mode, held.level, held.close, held.depth) != (reference.MODE_HELD, 0, 1, 1)
 
     # strings that differ in the lowest bit of one byte hash apart
