@@ -176,38 +176,52 @@ module boundary_unit
                                     : is_line_end || is_semicolon || is_blank && hash_started != 9'd0);
 
   // STACK SEARCH
-  // Both hash candidates are compared at once and picked afterwards, to keep the
+  // Every hash candidate is compared at once and picked afterwards, to keep the
   // compare off the end of the pending-dash logic. An entry in use is never 0, so the
   // dashed compare takes the step before its zero fix-up and checks that case apart,
   // and a string started in this cycle is empty and searched for nothing, which keeps
   // the events off the compare.
+  // With two dashes pending the line is a close of the running hash or a delimiter of
+  // the string with both dashes in, so both are searched. The entry nearest the top
+  // wins, and a close wins a tie within one entry.
+  logic [8:0] hash_now_two_dashes;
   logic       searching;
   logic [3:0] level_match;
+  logic [3:0] level_close;
   logic       whole_found;
   logic [1:0] whole_level;
+  logic       whole_close;
   logic       level_found;
   logic [1:0] level;
   logic       close;
   logic [8:0] delimiter_hash;
 
+  assign hash_now_two_dashes = hash_step(hash_step(hash_now, CHAR_DASH), CHAR_DASH);
   assign searching = mode_now == MODE_DELIMITER || mode_now == MODE_HELD;
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_search
     logic plain_match;
     logic dashed_match;
+    logic two_dashes_match;
 
     assign plain_match = stack_now[entry] == hash_now;
     assign dashed_match = stack_now[entry] == mixed_one_dash
                           || stack_now[entry] == {1'b0, CHAR_DASH} && mixed_one_dash == 9'd0;
-    assign level_match[entry] = searching && depth_now > entry && (dashes == 2'd1 ? dashed_match : plain_match);
+    assign two_dashes_match = stack_now[entry] == hash_now_two_dashes;
+    assign level_close[entry] = dashes == 2'd2 && plain_match;
+    assign level_match[entry] = searching && depth_now > entry
+                                && (dashes == 2'd1 ? dashed_match
+                                                   : plain_match || dashes == 2'd2 && two_dashes_match);
   end
 
   always_comb begin
     whole_found = |level_match;
     whole_level = 2'd0;
+    whole_close = 1'b0;
     for (int entry = 0; entry < 4; entry++) begin
       if (level_match[entry]) begin
         whole_level = entry[1:0];
+        whole_close = level_close[entry];
       end
     end
   end
@@ -217,8 +231,8 @@ module boundary_unit
   // keeps the mode decode off the end of the compare.
   assign level_found = whole_found || held;
   assign level = whole_found ? whole_level : pending_now;
-  assign close = whole_found ? dashes == 2'd2 : flag_now;
-  assign delimiter_hash = whole_found ? (dashes == 2'd1 ? hash_one_dash : hash_started) : stack_now[pending_now];
+  assign close = whole_found ? whole_close : flag_now;
+  assign delimiter_hash = stack_now[level];
 
   // NEXT STATE OF THE CONTEXT
   // Fields out of use are cleared, so a saved state has one encoding.
