@@ -264,15 +264,17 @@ use.
 
 A line that starts with CR LF and two dashes but is not a boundary matches one of ``d`` open
 entries with a probability of about ``d/511``, 0.8% at ``d = 4``, because the hash of a long
-string is close to uniform over 1 to 511. The rules of the three hash modes are given in *Match
+string is close to uniform over 1 to 511. A line that ends in two more dashes is searched both as
+a close delimiter and as a delimiter of a boundary that ends in dashes, so its rate is about
+``2d/511``, 1.6% at ``d = 4``. The rules of the three hash modes are given in *Match
 engine specification*, section Boundary unit.
 
 A state return in mode 1 or 3 holds a delimiter line that had not ended when the segment did. Its
 depth and stack are those before the line, and no record has been made for it. Software that
 takes the end of a flow as the end of that line applies the line-end rule of *Match engine
-specification*, section Boundary unit, to the saved fields. The running hash is searched in the
-stack (in mode 1 two pending dashes make a close, and fewer are hashed in first), and in mode 3
-without a match the held level and close flag stand. A flow that ends in ``--b--`` and a blank,
+specification*, section Boundary unit, to the saved fields. The running hash and, in mode 1, the
+pending dashes are searched in the stack as that rule says, and in mode 3 without a match the held
+level and close flag stand. A flow that ends in ``--b--`` and a blank,
 with ``b`` open at level 0, returns mode 3 with level 0, the close flag set and depth 1, which is a
 close of ``b`` that gave no record.
 

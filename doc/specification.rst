@@ -532,12 +532,14 @@ and a match found there is held to the end of the line.
 * In mode 3 every byte other than CR and LF, dashes included, is hashed in place, and the held
   match is kept.
 * CR or LF ends the line, and the line's hash is searched in the stack from the top entry
-  (depth - 1) down to entry 0. In mode 1 the line is a close delimiter when two dashes are
-  pending, and otherwise the pending dashes are hashed in. In mode 3 the running hash is searched
-  as it stands and is never a close. The first match at level ``k`` gives a record of kind 1
-  (delimiter) and leaves the depth at ``k`` for a close delimiter and ``k + 1`` otherwise. When
-  the search finds nothing in mode 3, the held level and close flag give the record in the same
-  way. Otherwise no record is made. The mode returns to none.
+  (depth - 1) down to entry 0. In mode 1 with one dash pending, the dash is hashed in first. With
+  two pending, each entry is compared with the running hash, which makes the line a close
+  delimiter, and with the hash that has both dashes hashed in, which makes it a delimiter of a
+  boundary that itself ends in two dashes. Within one entry the close wins. In mode 3 the running
+  hash is searched as it stands and is never a close. The first match at level ``k`` gives a
+  record of kind 1 (delimiter) and leaves the depth at ``k`` for a close delimiter and ``k + 1``
+  otherwise. When the search finds nothing in mode 3, the held level and close flag give the
+  record in the same way. Otherwise no record is made. The mode returns to none.
 
 With the boundary ``b`` open at level 0 and depth 1, these lines give these results at their CR.
 
@@ -556,18 +558,22 @@ With the boundary ``b`` open at level 0 and depth 1, these lines give these resu
    * - ``--bx``, ``-- b``
      - no record
 
+With the boundary ``b--`` open in its place, ``--b--`` and ``--b--`` with two blanks give kind 1,
+level 0, depth 1, and ``--b----`` gives kind 1, close, level 0, depth 0.
+
 The unit sees one byte of a context per turn, so a blank cannot be known as padding until the line
 ends. The held level and close flag take the three bits that hold the pending dashes and the blank
 flag in mode 1, so the saved state carries them beside the running hash.
 
 Holding the last two dashes back lets a close delimiter (the boundary followed by two dashes) hash
-the same as the boundary, while dashes inside a boundary hash in their place.
+the same as the boundary, while dashes inside a boundary hash in their place. RFC 2046 allows a
+boundary to end in dashes, so a line that ends in two dashes is searched under both readings. In
+legal mail at most one of them names an open boundary, because RFC 2046 forbids an inner boundary
+that begins with an enclosing one and an enclosing boundary's delimiter line inside an inner part.
+Only a hash collision can then make both match.
 
 The unit has these known limitations.
 
-* The delimiter line of a boundary that ends in two dashes is taken as a close delimiter of the
-  boundary without them, so ``--d --`` closes ``d `` and never matches an open ``d --``. The
-  close delimiter of such a boundary matches as usual.
 * A backslash in a quoted value is hashed as a plain byte and escapes nothing, so ``"a\"b"`` gives
   the value ``a\``.
 * Mode 3 keeps no pending dashes, so its search at the line end is never a close. Where the text
