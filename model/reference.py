@@ -104,16 +104,16 @@ class Boundary:
     def _search(self):
         """The stack search of a delimiter string that ends here; returns (level, close) or None."""
         # with two dashes pending the line names a boundary as a close, or one that ends in
-        # two dashes as a delimiter; the entry nearest the top wins, a close on a tie
+        # two dashes as a delimiter; the entry nearest the top wins, a delimiter on a tie
         value = self.value
         for _ in range(self.dashes):
             value = hash_step(value, DASH)
         closed = self.value if self.dashes == 2 else None
         for level in range(self.depth - 1, -1, -1):
-            if self.stack[level] == closed:
-                return level, 1
             if self.stack[level] == value:
                 return level, 0
+            if self.stack[level] == closed:
+                return level, 1
         return None
 
     def _match(self, level, close):
@@ -463,10 +463,10 @@ def _string_search(string, stack, close_allowed=True):
     value = hash_string(string)
     closed = hash_string(string[:-2]) if close_allowed and string.endswith(b"--") else None
     for level in range(len(stack) - 1, -1, -1):
-        if stack[level] == closed:
-            return level, 1, closed
         if stack[level] == value:
             return level, 0, value
+        if stack[level] == closed:
+            return level, 1, closed
     return None
 
 

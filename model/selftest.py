@@ -199,6 +199,8 @@ BOUNDARY_TEXTS = [
     (b'boundary="b"\r\n\r\n--b\r\n--b-- ', [(2, 11, 1, 0, 0), (1, 19, 1, 0, 0)]),
     (b'Content-Type: multipart/mixed; boundary="ab--"\r\n\r\n--ab--\r\nbody\r\n--ab--  \r\nmore\r\n--ab----\r\n',
      [(2, 45, 1, 0, 0), (1, 56, 1, 0, 0), (1, 72, 1, 0, 0), (1, 88, 0, 0, 1)]),
+    # two dash steps leave the hash of "ar--" as it is, so its close reads as a delimiter
+    (b'boundary="ar--"\r\n\r\n--ar--\r\n--ar----\r\n', [(2, 14, 1, 0, 0), (1, 25, 1, 0, 0), (1, 35, 1, 0, 0)]),
 ]
 
 
