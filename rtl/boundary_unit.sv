@@ -183,7 +183,8 @@ module boundary_unit
   // the events off the compare.
   // With two dashes pending the line is a close of the running hash or a delimiter of
   // the string with both dashes in, so both are searched. The entry nearest the top
-  // wins, and a close wins a tie within one entry.
+  // wins, and a delimiter wins a tie within one entry, since a missed close heals at
+  // the next line of an enclosing boundary while a false close would drop the parts.
   logic [8:0] hash_now_two_dashes;
   logic       searching;
   logic [3:0] level_match;
@@ -208,7 +209,7 @@ module boundary_unit
     assign dashed_match = stack_now[entry] == mixed_one_dash
                           || stack_now[entry] == {1'b0, CHAR_DASH} && mixed_one_dash == 9'd0;
     assign two_dashes_match = stack_now[entry] == hash_now_two_dashes;
-    assign level_close[entry] = dashes == 2'd2 && plain_match;
+    assign level_close[entry] = dashes == 2'd2 && plain_match && !two_dashes_match;
     assign level_match[entry] = searching && depth_now > entry
                                 && (dashes == 2'd1 ? dashed_match
                                                    : plain_match || dashes == 2'd2 && two_dashes_match);
