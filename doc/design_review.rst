@@ -5,7 +5,7 @@ Match engine design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it and recomputing its budgets. A second review followed once the formats, the walk rules
 and the reset rules were fixed. Every finding below was shown with its failing case, and every one
-but R37 and R39, which the specification states as limitations, was fixed without easing a
+but R37, R39, R43 and R46, which the documents state as limitations, was fixed without easing a
 requirement. Findings R1 to R14 come from the first review and S1 to S5
 from the second. R15 was found by the throughput model after both reviews and changed the
 architecture (per-macro arbitration). R16 came from the partition's first layouts and changed its
@@ -17,7 +17,9 @@ who had only the requirements, the plan and the change. R25 to R27 came from a r
 requirements, the specification and the change, before the grade's layouts were signed off.
 R28 to R32 came from a review of the control clock's pulse gate and the state macros' scaling to
 each corner, and R33 to R39 from a review of the boundary unit's mended rules, each by a reviewer
-who had only the requirements, the specification and the change, before their layouts.
+who had only the requirements, the specification and the change, before their layouts. R40 was
+found at the ports of release 1.4, and R41 to R46 came from a review of its mend by a reviewer who
+had only the requirements, the specification and the change, before its layouts.
 
 The testbench runs are named by their ``+test=`` argument, and the seeds are those of the bench's
 run list. A phase runs after the test of its run, in the same simulation, and is named with it
@@ -421,10 +423,9 @@ estimates where they rest on the macro's typical-only view.
      - the reference model's self-test; ``boundary_space`` and ``boundary_contexts`` of
        ``+test=directed``
    * - R37
-     - A boundary that ends in ``--`` (``boundary="d --"``) is always taken as a close of ``d``,
-       and an escaped quote in a quoted value (``"a\"b"``) hashes ``a\``.
+     - An escaped quote in a quoted value (``"a\"b"``) hashes ``a\``.
      - minor
-     - No fix. The specification, section Boundary unit, states both as limitations.
+     - No fix. The specification, section Boundary unit, states it as a limitation.
      - none
    * - R38
      - The design review's S2 still gave d/512, the interface spoke of two hash modes where there
@@ -439,4 +440,60 @@ estimates where they rest on the macro's typical-only view.
        held ``s`` and does not close ``s b``.
      - minor
      - No fix. The specification, section Boundary unit, states it as a limitation.
+     - none
+   * - R40
+     - A boundary that ends in two dashes (``boundary="ab--"``, legal under RFC 2046) never matched
+       its delimiter lines: ``--ab--`` and ``--ab--`` with padding were searched only as a close of
+       ``ab``, so every part of the message was lost to the gateway.
+     - serious
+     - With two dashes pending, the stack is searched for the string without them as a close and
+       with them as a delimiter, the entry nearest the top winning.
+     - ``boundary_dashes`` of ``+test=directed``; the reference model's self-test
+   * - R41
+     - Two dash steps leave the hashes 9 and 502 unchanged, so with a close winning a tie within
+       one entry, every delimiter line of ``ar--`` (hash 502) was taken as a close and its later
+       parts were lost.
+     - serious
+     - A delimiter wins the tie. The close of such a boundary then reads as a delimiter, which the
+       next line of an enclosing boundary undoes. The specification states it as a limitation
+       (about 2 boundaries in 511).
+     - the reference model's self-test (``ar--``); ``boundary_dashes`` of ``+test=directed``
+   * - R42
+     - The stated false-match rate of ``d/511`` a line held only for a line with one search. Each
+       first blank of a run searches too, and two pending dashes double a search: three words
+       gave 2.3% at ``d = 4``, against the stated 0.8%.
+     - minor
+     - *Match engine interface*, section Saved state, gives the rate per search and the number of
+       searches of a line.
+     - ``make check-docs``
+   * - R43
+     - The rate holds over boundaries, but a given line matches a given boundary always or never:
+       a signature separator line (two dashes and a space) splits every part of a boundary whose
+       hash is 32, and ``----`` matches any boundary whose hash is 153.
+     - minor
+     - Stated in *Match engine interface*, section Saved state. A line that ends in blanks can
+       never be a boundary, so its search at the line end could be dropped. That changes the
+       unit's rules beyond this release's mend and is left open.
+     - none
+   * - R44
+     - The specification's dash rule did not clear the blank flag, which the reference model and
+       the saved-state encoding do, so ``--a -`` and a blank read as ``a  -`` by the text alone.
+     - minor
+     - The rule says that a dash clears the blank flag.
+     - ``make check-docs``; the reference model's self-test
+   * - R45
+     - The argument that both readings of a line never match in legal mail assumed a stack of
+       enclosing boundaries, but a ``boundary=`` inside a part's text also pushes, so ``b`` and
+       ``b--`` can stand together.
+     - minor
+     - The specification limits the argument to such stacks and says that the entry nearer the
+       top wins.
+     - ``make check-docs``
+   * - R46
+     - The specification cited RFC 2046's note to implementors only for a boundary followed by a
+       blank. The note lets a receiver split wherever a line begins with the whole boundary, so
+       ``--bx`` splits in a receiver and not in the unit.
+     - minor
+     - The specification quotes the note as it stands and states ``--bx`` as a limitation.
+       Conforming mail holds no such line.
      - none

@@ -262,11 +262,15 @@ use.
 * A delimiter line that matches an open entry gives a record of kind 1. A close delimiter leaves
   the depth at the matched level, and any other leaves it one above the matched level.
 
-A line that starts with CR LF and two dashes but is not a boundary matches one of ``d`` open
-entries with a probability of about ``d/511``, 0.8% at ``d = 4``, because the hash of a long
-string is close to uniform over 1 to 511. A line that ends in two more dashes is searched both as
-a close delimiter and as a delimiter of a boundary that ends in dashes, so its rate is about
-``2d/511``, 1.6% at ``d = 4``. The rules of the three hash modes are given in *Match
+A search of the stack for a string that is no open boundary matches one of ``d`` open entries
+with a probability of about ``d/511``, 0.8% at ``d = 4``, because the hash of a long string is
+close to uniform over 1 to 511. A line that starts with CR LF and two dashes is searched at its
+end and at the first blank of each run of blanks, and each of these searches is made twice when
+two dashes are pending. A line that is not a boundary therefore matches with a probability of
+about its number of searches times ``d/511``, at ``d = 4`` 1.6% for a word followed by two dashes
+and 2.3% for three words. The rate is taken over boundaries. For one boundary a given line always
+matches or never does, so a signature separator line (two dashes and a space) splits the parts of
+every boundary whose hash is 32. The rules of the three hash modes are given in *Match
 engine specification*, section Boundary unit.
 
 A state return in mode 1 or 3 holds a delimiter line that had not ended when the segment did. Its

@@ -516,13 +516,14 @@ A parameter event starts the parameter mode with the hash and the quote flag at 
 
 A delimiter event starts the delimiter mode with the hash and the count of pending dashes at 0.
 The string runs to the end of its line, and a blank (space or tab) inside it is hashed like any
-other byte, as in a quoted value. Blanks just before the CR or LF are transport padding, and a
-receiver may also split a part where the boundary is followed by a blank and more text (RFC 2046,
-section 5.1.1, the note to implementors). The first blank of a run therefore searches the stack,
-and a match found there is held to the end of the line.
+other byte, as in a quoted value. Blanks just before the CR or LF are transport padding, and RFC
+2046 (section 5.1.1, the note to implementors) lets a receiver split a part wherever a line begins
+with the whole boundary. The unit splits where the boundary is followed by the line end or by a
+blank. The first blank of a run therefore searches the stack, and a match found there is held to
+the end of the line.
 
-* A dash raises the pending count up to 2. A dash with two pending hashes one dash, and the count
-  stays 2.
+* A dash clears the blank flag and raises the pending count up to 2. A dash with two pending
+  hashes one dash, and the count stays 2.
 * A byte other than a dash, a blank, CR or LF hashes the pending dashes in, then the byte, and
   clears the pending count and the blank flag.
 * The first blank of a run (mode 1 with the blank flag clear) makes the search that a CR would
@@ -535,7 +536,7 @@ and a match found there is held to the end of the line.
   (depth - 1) down to entry 0. In mode 1 with one dash pending, the dash is hashed in first. With
   two pending, each entry is compared with the running hash, which makes the line a close
   delimiter, and with the hash that has both dashes hashed in, which makes it a delimiter of a
-  boundary that itself ends in two dashes. Within one entry the close wins. In mode 3 the running
+  boundary that itself ends in two dashes. Within one entry the delimiter wins. In mode 3 the running
   hash is searched as it stands and is never a close. The first match at level ``k`` gives a
   record of kind 1 (delimiter) and leaves the depth at ``k`` for a close delimiter and ``k + 1``
   otherwise. When the search finds nothing in mode 3, the held level and close flag give the
@@ -567,13 +568,23 @@ flag in mode 1, so the saved state carries them beside the running hash.
 
 Holding the last two dashes back lets a close delimiter (the boundary followed by two dashes) hash
 the same as the boundary, while dashes inside a boundary hash in their place. RFC 2046 allows a
-boundary to end in dashes, so a line that ends in two dashes is searched under both readings. In
-legal mail at most one of them names an open boundary, because RFC 2046 forbids an inner boundary
-that begins with an enclosing one and an enclosing boundary's delimiter line inside an inner part.
-Only a hash collision can then make both match.
+boundary to end in dashes, so a line that ends in two dashes is searched under both readings.
+While the stack holds only enclosing boundaries, at most one reading names an open boundary in
+legal mail, because RFC 2046 forbids an inner boundary that begins with an enclosing one and an
+enclosing boundary's delimiter line inside an inner part. A ``boundary=`` inside a part's text also
+pushes an entry, though, so ``b`` and ``b--`` can both be open, and the entry nearer the top then
+wins. A delimiter wins a tie within one entry because a missed close is undone by the next line
+of an enclosing boundary, which pops the entry, while a false close would drop the boundary and
+lose its later parts.
 
 The unit has these known limitations.
 
+* Two dash steps leave the hashes 9 and 502 unchanged, so a boundary with one of these hashes
+  (``ar``, ``ar--``) hashes like itself followed by two dashes. Its close delimiter line reads as a
+  delimiter and leaves the boundary open. About 2 boundaries in 511 are affected.
+* A line where the boundary is followed directly by other text (``--bx``) gives no record,
+  although the note to implementors lets a receiver split there. Conforming mail holds no such
+  line inside the boundary's parts.
 * A backslash in a quoted value is hashed as a plain byte and escapes nothing, so ``"a\"b"`` gives
   the value ``a\``.
 * Mode 3 keeps no pending dashes, so its search at the line end is never a close. Where the text
