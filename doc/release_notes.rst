@@ -2,6 +2,33 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 of the match engine is the commit that the README names. It lets a boundary that ends
+in two dashes match its delimiter lines, states when a core reset ends a table access with
+SLVERR, and lays both levels out again. Every limit of 1.4 stays.
+
+What changed
+------------
+
+* Boundaries (*Match engine specification*, section Boundary unit): a delimiter line that ends in
+  two dashes is searched as a close of the string without them and as a delimiter of the string
+  with them, the entry nearest the top of the stack winning and a delimiter winning a tie within
+  one entry. The saved state keeps its 64 bits and one encoding.
+* Table accesses and a core reset (*Match engine interface*, section AXI4-Lite registers): the
+  documents now give the edge up to which an access still completes normally. The RTL of the
+  control side is unchanged.
+
+For a chip that holds release 1.4
+---------------------------------
+
+* Pins, LEF and constraints: unchanged.
+* GDS, netlists and views: new layouts inside the same outlines. The chip must take the 1.5 views
+  and time the block again.
+* Software: no change to table data or saved states. A flow in flight across the update keeps
+  its state, and from then on its lines that end in two dashes are searched under both readings.
+
 Release 1.4
 ===========
 
