@@ -17,9 +17,9 @@ foreach macro [masters_of fakeram7_128x64] {
 # TREE
 # A leaf buffer takes up to 64 sinks within 80 um. With 24 within 30 um the tree had 1,509 cells
 # against about 850, and the register arrivals spread over 33 ps at the slow corner against 38.
-# The context buffers' gated groups of 343 registers stand up to 90 um tall, and within 60 um
-# they split into leaves of about ten, which added a level below their gates and 20 ps to the
-# partition's mean insertion.
+# The context buffers' gated groups of 343 registers stand up to 90 um tall. Within 60 um they
+# split into leaves of about ten registers (904 leaves against 738 within 80 um), and the
+# partition's clock came about 6 ps later at its registers.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 64 -sink_clustering_max_diameter 80
 
