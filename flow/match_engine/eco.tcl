@@ -346,6 +346,31 @@ puts "ECO: [llength $stale] hold buffers taken out, $kept nets to route afresh"
 with_delay_cells {
   repair_timing -setup_margin 30 -hold_margin 10
 }
+
+# PORT HOLD AT THE FAST CORNER
+# Sign-off times each corner in a session of its own and read the hold from record_ready into
+# the record merge's pending count at -1.4 ps in shift at FF, where this stage read +15.0 ps: its
+# capture clock came 24 ps later there. Every register that an input port reaches with less
+# than 20 ps of hold at a fast scene takes a delay cell in front of its data pin, where its
+# setup can spare 25 ps.
+set data_inputs [lsearch -all -inline -not -exact [lmap port [get_ports -filter "direction == input"] {get_full_name $port}] clk]
+set port_hold_pins {}
+foreach scene {fast shift_fast} {
+  foreach path [find_timing_paths -from [get_ports $data_inputs] -path_delay min -scenes $scene \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 20] {
+    set end [get_property $path endpoint]
+    set name [get_full_name $end]
+    set setup [lindex [find_timing_paths -to $end -path_delay max -scenes slow] 0]
+    if {$name ni $port_hold_pins && [get_property [get_cells -quiet -of_objects $end] is_sequential] == 1 && \
+      [get_property $setup slack] >= 25.0} {
+      lappend port_hold_pins $name
+      puts [format "ECO: %s takes a delay cell, %.1f ps of hold at %s" $name [get_property $path slack] $scene]
+    }
+  }
+}
+foreach name $port_hold_pins {
+  delay_in_front BUFx2_ASAP7_75t_L [list $name] eco_port_hold
+}
 # Cells that the repair resized may move too, since a wider cell can overlap its neighbours.
 dict for {id entry} $placed {
   lassign $entry inst master
