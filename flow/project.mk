@@ -153,7 +153,8 @@ check-ir-total:
 BAD_DIR := build/checks/bad
 CHECKS_BAD := checks-bad-withdrawn checks-bad-floorplan checks-bad-vt checks-bad-ir checks-bad-flat-timing \
   checks-bad-clock-tree checks-bad-flow-reports scan-shift-partition-bad scan-shift-top-bad fourstate-bad \
-  partition-equiv-bad checks-bad-docs mutant-proof-bad checks-bad-view-gap checks-bad-south-wires
+  partition-equiv-bad checks-bad-docs mutant-proof-bad checks-bad-view-gap checks-bad-south-wires \
+  checks-bad-hop-fifo-proof
 FLAT_BAD_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_NETLIST=$(BAD_DIR)/flat_hierarchy/match_partition.v \
   TOP_NETLIST=$(BAD_DIR)/flat_hierarchy/match_engine.v PARTITION_SPEF=none TOP_SPEF=none \
   FLAT_SDC=$(BAD_DIR)/flat_hierarchy/func.sdc FLAT_MODE=func FLAT_CORNER=SS
@@ -413,3 +414,36 @@ south-wires:
 
 include tools/equiv.mk
 include tools/mutant_proofs.mk
+
+# HOP FIFO MUTANTS
+# The hop FIFO's read pointer compare is proved on a formal miter of the frozen unit and a
+# mutant copy (sby, abc pdr), because a reference with the FIFO's out-of-range read index is
+# refused by the equivalence proofs above. The early wrap must fail the same miter.
+HOP_MITER := $(MUTANT_CASES)/hop_fifo_miter.sv
+
+define hop_fifo_proof
+.PHONY: mutant-proof-$(1)
+mutant-proof-$(1): $(MUTANT_CASES)/$(1).patch rtl/hop_fifo.sv $(HOP_MITER)
+	rm -rf $(MUTANT_DIR)/$(1)
+	mkdir -p $(MUTANT_DIR)/$(1)/rtl
+	cp rtl/hop_fifo.sv $(MUTANT_DIR)/$(1)/rtl/
+	patch -s -p1 -d $(MUTANT_DIR)/$(1) < $(MUTANT_CASES)/$(1).patch
+	sed 's/^module hop_fifo #/module hop_fifo_mutant #/' $(MUTANT_DIR)/$(1)/rtl/hop_fifo.sv > $(MUTANT_DIR)/$(1)/hop_fifo_mutant.sv
+	printf '%s\n' '[options]' 'mode prove' '' '[engines]' 'abc pdr' '' '[script]' \
+	  'read -formal hop_fifo.sv hop_fifo_mutant.sv hop_fifo_miter.sv' 'prep -flatten -top hop_fifo_miter' 'techmap' 'opt' 'setundef -anyseq' '' '[files]' \
+	  $(CURDIR)/rtl/hop_fifo.sv $(CURDIR)/$(MUTANT_DIR)/$(1)/hop_fifo_mutant.sv $(CURDIR)/$(HOP_MITER) \
+	  > $(MUTANT_DIR)/$(1)/miter.sby
+	cd $(MUTANT_DIR)/$(1) && status=0 && { timeout 600 sby -f miter.sby > sby.log 2>&1 || status=$$$$?; }; \
+	  if [ $$$$status -eq 0 ] && grep -q 'DONE (PASS' sby.log; then verdict=EQUIVALENT; \
+	  elif grep -q 'DONE (FAIL' sby.log; then verdict=NOT-EQUIVALENT; else verdict=UNDECIDED; fi; \
+	  echo "mutant proof of hop_fifo: $$$$verdict (sby exit $$$$status)" | tee proof.log; \
+	  [ $$$$verdict = EQUIVALENT ]
+endef
+
+$(eval $(call hop_fifo_proof,hop_fifo_read_wrap))
+$(eval $(call hop_fifo_proof,hop_fifo_early_wrap))
+
+.PHONY: checks-bad-hop-fifo-proof
+checks-bad-hop-fifo-proof:
+	! $(MAKE) --no-print-directory mutant-proof-hop_fifo_early_wrap > /dev/null 2>&1
+	grep -E '^mutant proof of hop_fifo: NOT-EQUIVALENT' $(MUTANT_DIR)/hop_fifo_early_wrap/proof.log
