@@ -8,7 +8,7 @@ MUTANT_CASES := tests/cases/mutants
 MUTANT_PROOF_SCRIPT := tools/mutant_proof.sh
 MUTANT_PROOF_WALL_S := 600
 MUTANT_PROOFS := table_port_write_data bank_crossbar_table_wait walker_post_event_delimiter \
-  boundary_unit_flag_reset
+  boundary_unit_flag_reset hop_fifo_read_wrap
 MUTANT_ENV = EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) PROOF_WALL_S=$(MUTANT_PROOF_WALL_S)
 
 # Arguments: mutant, top, files under rtl/, harness, reset, mode, constants, candidate parameters.
