@@ -346,31 +346,6 @@ puts "ECO: [llength $stale] hold buffers taken out, $kept nets to route afresh"
 with_delay_cells {
   repair_timing -setup_margin 30 -hold_margin 10
 }
-
-# PORT HOLD AT THE FAST CORNER
-# Sign-off times each corner in a session of its own and read the hold from record_ready into
-# the record merge's pending count at -1.4 ps in shift at FF, where this stage read +15.0 ps: its
-# capture clock came 24 ps later there. Every register that an input port reaches with less
-# than 20 ps of hold at a fast scene takes a delay cell in front of its data pin, where its
-# setup can spare 25 ps.
-set data_inputs [lsearch -all -inline -not -exact [lmap port [get_ports -filter "direction == input"] {get_full_name $port}] clk]
-set port_hold_pins {}
-foreach scene {fast shift_fast} {
-  foreach path [find_timing_paths -from [get_ports $data_inputs] -path_delay min -scenes $scene \
-    -group_path_count 1000 -endpoint_path_count 1 -slack_max 20] {
-    set end [get_property $path endpoint]
-    set name [get_full_name $end]
-    set setup [lindex [find_timing_paths -to $end -path_delay max -scenes slow] 0]
-    if {$name ni $port_hold_pins && [get_property [get_cells -quiet -of_objects $end] is_sequential] == 1 && \
-      [get_property $setup slack] >= 25.0} {
-      lappend port_hold_pins $name
-      puts [format "ECO: %s takes a delay cell, %.1f ps of hold at %s" $name [get_property $path slack] $scene]
-    }
-  }
-}
-foreach name $port_hold_pins {
-  delay_in_front BUFx2_ASAP7_75t_L [list $name] eco_port_hold
-}
 # Cells that the repair resized may move too, since a wider cell can overlap its neighbours.
 dict for {id entry} $placed {
   lassign $entry inst master
@@ -419,6 +394,78 @@ detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 source tools/routed_repair.tcl
 with_delay_cells {
   repair_on_routes $platform/rcx_patterns.rules 15 10 $report_dir/6_eco.drc.rpt
+}
+
+# PORT HOLD AT THE FAST CORNER
+# Sign-off reads hold from the input ports into the record merge about 17 ps worse at FF than
+# this stage: record_ready into the pending count came to +12.9 ps here and -3.6 ps there, because
+# the register's clock comes later against the block's mean under sign-off's early and late
+# parasitics. Each register that a data input reaches with less than 20 ps of hold at a fast
+# scene takes delay cells in front of its data pin, about 7 ps each at FF and 13 ps at SS, as
+# many as reach 20 ps and its setup can spare with 5 ps left.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/6_eco_port.spef
+read_spef $stage_dir/6_eco_port.spef
+set data_inputs [lsearch -all -inline -not -exact [lmap port [get_ports -filter "direction == input"] {get_full_name $port}] clk]
+set port_hold [dict create]
+foreach scene {fast shift_fast} {
+  foreach path [find_timing_paths -from [get_ports $data_inputs] -path_delay min -scenes $scene \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 20] {
+    set end [get_property $path endpoint]
+    if {[get_property [get_cells -quiet -of_objects $end] is_sequential] != 1} {
+      continue
+    }
+    set name [get_full_name $end]
+    set hold [get_property $path slack]
+    if {![dict exists $port_hold $name] || $hold < [dict get $port_hold $name]} {
+      dict set port_hold $name $hold
+    }
+  }
+}
+set port_cells {}
+dict for {name hold} $port_hold {
+  set setup [get_property [lindex [find_timing_paths -to [get_pins $name] -path_delay max -scenes slow] 0] slack]
+  set cells [expr {min(int(ceil((20.0 - $hold) / 7.0)), int(floor(($setup - 5.0) / 13.0)), 3)}]
+  puts [format "ECO: %s has %.1f ps of hold from an input port and %.1f ps of setup, %d delay cells" \
+    $name $hold $setup [expr {max($cells, 0)}]]
+  for {set count 0} {$count < $cells} {incr count} {
+    lappend port_cells $name
+  }
+}
+if {[llength $port_cells]} {
+  set kept [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set kept [$inst getId] $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  with_delay_cells {
+    foreach name $port_cells {
+      delay_in_front BUFx2_ASAP7_75t_L [list $name] eco_port_hold
+    }
+  }
+  detailed_placement
+  dict for {id inst} $kept {
+    $inst setPlacementStatus PLACED
+  }
+  set rerouted 0
+  foreach inst [$block getInsts] {
+    if {![string match eco_port_hold_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  puts "ECO: [llength $port_cells] delay cells for hold from input ports, $rerouted nets routed afresh"
+  global_route -end_incremental -congestion_report_file $report_dir/6_eco.congestion.rpt
+  detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 }
 filler_placement $fill_masters
 global_connect
