@@ -398,11 +398,12 @@ with_delay_cells {
 
 # PORT HOLD AT THE FAST CORNER
 # Sign-off reads hold from the input ports into the record merge about 17 ps worse at FF than
-# this stage: record_ready into the pending count came to +12.9 ps here and -3.6 ps there, because
-# the register's clock comes later against the block's mean under sign-off's early and late
-# parasitics. Each register that a data input reaches with less than 20 ps of hold at a fast
-# scene takes delay cells in front of its data pin, about 7 ps each at FF and 13 ps at SS, as
-# many as reach 20 ps and its setup can spare with 5 ps left.
+# this stage: record_ready into the pending count came to +15.0 ps here and -1.4 ps there,
+# because the register's clock comes later against the block's mean under sign-off's early and
+# late parasitics. Read against the constraints as written, each register that a data input
+# reaches with less than 20 ps of hold at a fast scene takes a delay cell in front of its data
+# pin (about 7 ps at FF and 13 ps at SS) where its setup slack is 15 ps or more.
+read_stage_constraints
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/6_eco_port.spef
 read_spef $stage_dir/6_eco_port.spef
@@ -425,10 +426,10 @@ foreach scene {fast shift_fast} {
 set port_cells {}
 dict for {name hold} $port_hold {
   set setup [get_property [lindex [find_timing_paths -to [get_pins $name] -path_delay max -scenes slow] 0] slack]
-  set cells [expr {min(int(ceil((20.0 - $hold) / 7.0)), int(floor(($setup - 5.0) / 13.0)), 3)}]
+  set cells [expr {$setup >= 15.0 ? 1 : 0}]
   puts [format "ECO: %s has %.1f ps of hold from an input port and %.1f ps of setup, %d delay cells" \
-    $name $hold $setup [expr {max($cells, 0)}]]
-  for {set count 0} {$count < $cells} {incr count} {
+    $name $hold $setup $cells]
+  if {$cells} {
     lappend port_cells $name
   }
 }
