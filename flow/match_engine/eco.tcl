@@ -397,21 +397,18 @@ with_delay_cells {
 }
 
 # PORT HOLD AT THE FAST CORNER
-# Sign-off reads hold from the input ports into the record merge about 17 ps worse at FF than
-# this stage: record_ready into the pending count came to +15.0 ps here and -1.4 ps there,
-# because the register's clock comes later against the block's mean under sign-off's early and
-# late parasitics. Read against the constraints as written, each register that a data input
-# reaches with less than 20 ps of hold at a fast scene takes a delay cell in front of its data
-# pin (about 7 ps at FF and 13 ps at SS) where its setup slack is 15 ps or more.
+# Sign-off reads hold from the input ports into the record merge about 8 ps worse at FF than
+# this stage's own wires: record_ready into the pending count had +6.6 ps here and -1.4 ps there
+# in shift, because the register's clock comes later against the block's mean under sign-off's
+# early and late parasitics. Read against the constraints as written, each register that a data
+# input reaches with less than 10 ps of hold at a fast scene takes a delay cell in front of its
+# data pin (about 7 ps at FF and 13 ps at SS) where its setup slack is 15 ps or more.
 read_stage_constraints
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/6_eco_port.spef
-read_spef $stage_dir/6_eco_port.spef
 set data_inputs [lsearch -all -inline -not -exact [lmap port [get_ports -filter "direction == input"] {get_full_name $port}] clk]
 set port_hold [dict create]
 foreach scene {fast shift_fast} {
   foreach path [find_timing_paths -from [get_ports $data_inputs] -path_delay min -scenes $scene \
-    -group_path_count 1000 -endpoint_path_count 1 -slack_max 20] {
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
     set end [get_property $path endpoint]
     if {[get_property [get_cells -quiet -of_objects $end] is_sequential] != 1} {
       continue
@@ -451,20 +448,8 @@ if {[llength $port_cells]} {
   dict for {id inst} $kept {
     $inst setPlacementStatus PLACED
   }
-  set rerouted 0
-  foreach inst [$block getInsts] {
-    if {![string match eco_port_hold_* [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-  }
-  puts "ECO: [llength $port_cells] delay cells for hold from input ports, $rerouted nets routed afresh"
+  # The insertion takes the wires off the nets that it splits, and the router wires them again.
+  puts "ECO: [llength $port_cells] delay cells for hold from input ports"
   global_route -end_incremental -congestion_report_file $report_dir/6_eco.congestion.rpt
   detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 }
