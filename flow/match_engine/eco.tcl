@@ -402,7 +402,7 @@ with_delay_cells {
 # in shift, because the register's clock comes later against the block's mean under sign-off's
 # early and late parasitics. Read against the constraints as written, each register that a data
 # input reaches with less than 10 ps of hold at a fast scene takes a delay cell in front of its
-# data pin (about 7 ps at FF and 13 ps at SS) where its setup slack is 15 ps or more.
+# data pin (about 7 ps at FF and 16 ps at SS) where its setup slack is 20 ps or more.
 read_stage_constraints
 set data_inputs [lsearch -all -inline -not -exact [lmap port [get_ports -filter "direction == input"] {get_full_name $port}] clk]
 set port_hold [dict create]
@@ -423,7 +423,7 @@ foreach scene {fast shift_fast} {
 set port_cells {}
 dict for {name hold} $port_hold {
   set setup [get_property [lindex [find_timing_paths -to [get_pins $name] -path_delay max -scenes slow] 0] slack]
-  set cells [expr {$setup >= 15.0 ? 1 : 0}]
+  set cells [expr {$setup >= 20.0 ? 1 : 0}]
   puts [format "ECO: %s has %.1f ps of hold from an input port and %.1f ps of setup, %d delay cells" \
     $name $hold $setup $cells]
   if {$cells} {
