@@ -383,26 +383,15 @@ puts "ECO: $rerouted nets routed afresh"
 global_route -end_incremental -congestion_report_file $report_dir/6_eco.congestion.rpt
 detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 
-# The nets of the removed hold buffers were timed on estimates until they were routed again,
-# which moved one segment input 13 ps against the hold margin. A last repair on extracted wires
-# mends such ends. Its hold margin is 10 ps, because a flat session reads the port registers'
-# hold against the block's mean arrival, and read the scan enable's path to one register 8 ps
-# worse than this stage (-0.5 ps at the fast corner in shift, with a margin of 5). Its setup
-# margin is 15 ps. With the constraints read again after the balance, sign-off reads setup
-# about 7 ps above this stage (+36.8 against +30.2 ps at 625 ps), and a margin of 30 ps kept
-# the repair from padding the record inputs' hold in shift, which sign-off read at -0.5 ps.
-source tools/routed_repair.tcl
-with_delay_cells {
-  repair_on_routes $platform/rcx_patterns.rules 15 10 $report_dir/6_eco.drc.rpt
-}
-
 # PORT HOLD AT THE FAST CORNER
 # Sign-off reads hold from the input ports into the record merge about 8 ps worse at FF than
-# this stage's own wires: record_ready into the pending count had +6.6 ps here and -1.4 ps there
-# in shift, because the register's clock comes later against the block's mean under sign-off's
-# early and late parasitics. Read against the constraints as written, each register that a data
-# input reaches with less than 10 ps of hold at a fast scene takes a delay cell in front of its
-# data pin (about 7 ps at FF and 16 ps at SS) where its setup slack is 20 ps or more.
+# this stage's own wires: record_ready into the pending count had +6.6 ps after the last repair
+# and -1.4 ps at sign-off in shift, because the register's clock comes later against the block's
+# mean under sign-off's early and late parasitics. Read against the constraints as written, each
+# register that a data input reaches with less than 10 ps of hold at a fast scene takes a delay
+# cell in front of its data pin (about 7 ps at FF and 16 ps at SS) where its setup slack is 15 ps
+# or more. The cells are held as they are, and the last repair below wins back the setup that
+# they cost.
 read_stage_constraints
 set data_inputs [lsearch -all -inline -not -exact [lmap port [get_ports -filter "direction == input"] {get_full_name $port}] clk]
 set port_hold [dict create]
@@ -423,7 +412,7 @@ foreach scene {fast shift_fast} {
 set port_cells {}
 dict for {name hold} $port_hold {
   set setup [get_property [lindex [find_timing_paths -to [get_pins $name] -path_delay max -scenes slow] 0] slack]
-  set cells [expr {$setup >= 20.0 ? 1 : 0}]
+  set cells [expr {$setup >= 15.0 ? 1 : 0}]
   puts [format "ECO: %s has %.1f ps of hold from an input port and %.1f ps of setup, %d delay cells" \
     $name $hold $setup $cells]
   if {$cells} {
@@ -450,9 +439,23 @@ if {[llength $port_cells]} {
   }
   # The insertion takes the wires off the nets that it splits, and the router wires them again.
   puts "ECO: [llength $port_cells] delay cells for hold from input ports"
+  set_dont_touch [get_cells eco_port_hold_*]
   global_route -end_incremental -congestion_report_file $report_dir/6_eco.congestion.rpt
   detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 }
+# The nets of the removed hold buffers were timed on estimates until they were routed again,
+# which moved one segment input 13 ps against the hold margin. A last repair on extracted wires
+# mends such ends. Its hold margin is 10 ps, because a flat session reads the port registers'
+# hold against the block's mean arrival, and read the scan enable's path to one register 8 ps
+# worse than this stage (-0.5 ps at the fast corner in shift, with a margin of 5). Its setup
+# margin is 15 ps. With the constraints read again after the balance, sign-off reads setup
+# about 7 ps above this stage (+36.8 against +30.2 ps at 625 ps), and a margin of 30 ps kept
+# the repair from padding the record inputs' hold in shift, which sign-off read at -0.5 ps.
+source tools/routed_repair.tcl
+with_delay_cells {
+  repair_on_routes $platform/rcx_patterns.rules 15 10 $report_dir/6_eco.drc.rpt
+}
+
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
