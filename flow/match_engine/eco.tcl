@@ -384,20 +384,22 @@ global_route -end_incremental -congestion_report_file $report_dir/6_eco.congesti
 detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
 
 # PORT HOLD AT THE FAST CORNER
-# Sign-off reads hold from the input ports into the record merge about 8 ps worse at FF than
-# this stage's own wires: record_ready into the pending count had +6.6 ps after the last repair
-# and -1.4 ps at sign-off in shift, because the register's clock comes later against the block's
-# mean under sign-off's early and late parasitics. Read against the constraints as written, each
-# register that a data input reaches with less than 10 ps of hold at a fast scene takes a delay
-# cell in front of its data pin (about 7 ps at FF and 16 ps at SS) where its setup slack is 15 ps
-# or more. The cells are held as they are, and the last repair below wins back the setup that
+# Sign-off and flat timing read hold from the input ports into the record merge about 8 ps worse
+# at FF than this stage's own wires, because the register's clock comes later against the
+# block's mean under their early and late parasitics: with one delay cell for each register
+# under 10 ps here, the pending count's bit 1 and a record buffer register still missed by
+# 0.04 and 0.25 ps in flat timing in shift. Read against the constraints as written, each
+# register that a data input reaches with less than 16 ps of hold at a fast scene takes delay
+# cells in front of its data pin (about 7 ps each at FF and 16 ps at SS), one for every 7 ps
+# short and two at most, while its setup slack is 15 ps or more for the first and 30 ps for the
+# second. The cells are held as they are, and the last repair below wins back the setup that
 # they cost.
 read_stage_constraints
 set data_inputs [lsearch -all -inline -not -exact [lmap port [get_ports -filter "direction == input"] {get_full_name $port}] clk]
 set port_hold [dict create]
 foreach scene {fast shift_fast} {
   foreach path [find_timing_paths -from [get_ports $data_inputs] -path_delay min -scenes $scene \
-    -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 16] {
     set end [get_property $path endpoint]
     if {[get_property [get_cells -quiet -of_objects $end] is_sequential] != 1} {
       continue
@@ -412,10 +414,10 @@ foreach scene {fast shift_fast} {
 set port_cells {}
 dict for {name hold} $port_hold {
   set setup [get_property [lindex [find_timing_paths -to [get_pins $name] -path_delay max -scenes slow] 0] slack]
-  set cells [expr {$setup >= 15.0 ? 1 : 0}]
+  set cells [expr {min(int(ceil((16.0 - $hold) / 7.0)), 2, $setup >= 30.0 ? 2 : $setup >= 15.0 ? 1 : 0)}]
   puts [format "ECO: %s has %.1f ps of hold from an input port and %.1f ps of setup, %d delay cells" \
     $name $hold $setup $cells]
-  if {$cells} {
+  for {set count 0} {$count < $cells} {incr count} {
     lappend port_cells $name
   }
 }
