@@ -401,6 +401,47 @@ Coverage stayed at 100% of lines and branches at both levels on commit 1c8c340: 
 (``build/so_cov_part_1``). The bench's twelve runs passed and took 13.2 s together in the sign-off
 bench run ``build/so_bench_1`` on the same commit, against 11.9 s on commit 62b5667.
 
+Release 1.5
+-----------
+
+The boundary unit's second compare for lines that end in two dashes (commit 7e8d204) moved the
+flag ring's reset from line 333 to line 348, and the draw took the same mutants there. The mutant
+runs of the sign-off command on commit 8e946fb, which holds the RTL and the bench of release 1.5,
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught
+   * - partition
+     - all
+     - 29 of 30
+   * - partition
+     - control
+     - 17 of 20
+   * - top
+     - all
+     - 27 of 30
+   * - top
+     - control
+     - 19 of 20
+
+Every survivor of release 1.4 survived again with its answer above (the flag ring's at
+``rtl/boundary_unit.sv:348``). One more survived at the top:
+
+- ``rtl/hop_fifo.sv:63``, bit 0 of ``read_pointer`` stuck at 0 in the compare that wraps the read
+  pointer of partition 4's item input (top 11). The pointer counts from 0 to 4, and 4 is the only
+  value in that range with bit 2 set, so the compare never needs bit 0. The runs of release 1.4
+  replaced this mutant as proved equivalent. Here its proof was still undecided after the minute
+  that the sign-off command gives it, with layout runs loading the machine, so it stayed a
+  survivor. Proof ``hop_fifo_read_wrap`` (``make mutant-proofs``) checks a formal miter of the
+  frozen FIFO and the mutant after a 16-cycle reset from any power-up state, with PDR, and passed.
+  The early wrap at 3 fails the same miter (``make checks-bad``).
+
+The twelve bench runs passed, and coverage stayed at 100% of lines and branches at both levels.
+
 Left open
 ---------
 
