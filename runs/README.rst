@@ -391,3 +391,53 @@ so every figure here is an estimate.
      - 0
      - 3,854 um2 cells
      - 5059b44
+   * - ``release_1_5``, run A
+     - top
+     - ECO stage, the flow's own report
+     - -23.5
+     - -490.3
+     - +9.1
+     - not recorded
+     - 0
+     - not recorded
+     - 7e8d204
+   * - ``release_1_5``, run B
+     - top
+     - sign-off slack on the routed database
+     - not kept
+     - not kept
+     - -1.4
+     - not recorded
+     - 0
+     - not recorded
+     - 1ae0a7c
+   * - ``release_1_5``, run F
+     - top
+     - sign-off slack on the routed database
+     - +14.0
+     - 0
+     - +0.3
+     - not recorded
+     - 0
+     - not recorded
+     - d6a3a63
+   * - ``release_1_5``
+     - partition
+     - release run, whole sign-off with ``--record``, SIGNOFF PASS
+     - +16.0
+     - 0
+     - +5.4
+     - not recorded
+     - 0
+     - 11,137 um2 cells
+     - 2545472
+   * - ``release_1_5``
+     - top
+     - release run, whole sign-off with ``--record``, SIGNOFF PASS
+     - +6.7
+     - 0
+     - +4.5
+     - not recorded
+     - 0
+     - 3,836 um2 cells
+     - 2545472

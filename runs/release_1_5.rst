@@ -109,7 +109,33 @@ The cells cost the padded segment inputs their setup: the top's worst setup fell
 The slack figures of runs B and C other than the misses were not kept. The release run below built
 the same layouts as run G.
 
+Release run
+-----------
+
+``make signoff`` in a clean clone of commit 2545472 with an empty build folder built the same
+layouts as run G and ran in 7,295 s, beside a CI dry run in another clone. Both levels ended in
+SIGNOFF PASS, and every project check passed:
+
+::
+
+    partition   setup +16.0 ps at SS, hold +5.4 ps at FF, drop 0.486% VDD / 0.469% VSS
+    top         setup +6.7 ps at SS, hold +4.5 ps at FF (shift), drop 1.724% / 1.471%
+    flat        setup +7.7 ps at SS, hold +3.6 ps at FF (function), +4.1 ps (shift)
+    clock tree  core_clk insertion 538.2 ps, block skew 74.4 ps, partition pins 6.2 ps at SS
+    read path   +27.2 ps at 625 ps, +91.8 ps at 689.6 ps
+
+The hand-off check passed at both levels: the top's views agree with its layout within 0.68 ps
+at the slow corner, 0.84 ps at the typical and 0.34 ps at the fast, and the drop-in trial's
+timing check found no failure. Release 1.4's gap on ``segment_valid`` and ``state_ready``, where
+the model writer sped up an arc for two inputs reached from one port, did not appear on these
+layouts. The writer is unchanged, so another layout can show it again.
+
+The top's tree is later than in release 1.4 (538.2 ps against 457.5 ps to the latest ``core_clk``
+sink, and 74.4 ps of skew across the block against 59.4 ps), because its registers and the
+partitions' pins follow the partitions' later mean arrival. Both stay within the specification's
+650 ps and 120 ps.
+
 Not run
 -------
 
-``make view-gap`` and ``make placed-cells`` were not run on this release.
+``make release``, ``make view-gap`` and ``make placed-cells`` were not run on this release.
