@@ -174,8 +174,9 @@ top's table in ``runs/placed_cells_match_engine.txt`` now counts the repair roun
 delay cells with the clock tree, where release 1.1 counted its 277 as synthesized logic.
 
 Release 1.3, at 625 ps, places 6 x 53,967 + 27,880 = 351,682 cells. The top adds 4,311 cells
-to 1.2's and each partition 746. Release 1.4 places 6 x 53,849 + 27,377 = 350,471 cells. The
-classes were not counted on 1.3 or 1.4 (``make placed-cells`` was not run).
+to 1.2's and each partition 746. Release 1.4 places 6 x 53,849 + 27,377 = 350,471 cells, and
+release 1.5, whose boundary units compare a second string, 6 x 54,191 + 26,862 = 352,008. The
+classes were not counted on 1.3, 1.4 or 1.5 (``make placed-cells`` was not run).
 
 Five walkers would only add cells, and three cannot reach 20 bytes per cycle, so ``WALKERS`` stays at
 4. The counts in the table come from the layouts of release 1.1, which a clean build of its commit
@@ -1062,7 +1063,7 @@ The functional constraints hold one timing exception at the top: the multicycle 
 Speed grades
 ============
 
-Releases 1.3 and 1.4 close the engine at 1.6 GHz (625 ps at SS, 0.63 V, 100 C), and releases 1.0
+Releases 1.3 to 1.5 close the engine at 1.6 GHz (625 ps at SS, 0.63 V, 100 C), and releases 1.0
 to 1.2 closed it at 1.45 GHz (689.6 ps). One set of layouts serves both grades. It is built and signed
 off at 625 ps, and ``make grade-timing`` times the same layouts at 689.6 ps: setup and hold in
 both modes at every corner, at the partition, at the top and flat across the hierarchy. The
