@@ -10,15 +10,11 @@ grade on the same layouts) and divides its own 800 MHz control clock from it (72
 east edge, and AXI4-Lite, clock, resets and scan sit on the south edge. What the ports do is given
 in *Match engine interface*, and the design behind them in *Match engine specification*.
 
-Unless a line names another run, the figures below come from the release 1.3 run, which was
-``make signoff`` in a clean clone: the hand-off check, the clock tree check, the drop sum and the
-drop-in trial on that run. Release 1.4 has new layouts, and its own figures for these checks stand
-in the README's table and in ``runs/`` (``clock_tree.txt``, ``ir_total.txt``, ``read_path.txt``);
-the hand-off check, the trial's interface slack, the clock tree check, the views' insertion, the
-1.45 GHz timing and the static drop below are read from its run, and the other tables, which name
-release 1.3, have not been read again. In release 1.4 the views ask 2.5 to 5.1 ps
-more hold than the layout on ``segment_valid`` and ``state_ready``, which the chip may take as
-they are, since they err on the safe side.
+Unless a line names another run, the figures below come from the release 1.5 run, which was
+``make signoff`` in a clean clone: the hand-off check, the clock tree check, the drop sum, the
+south-edge wire report, the drop-in trial and the 1.45 GHz timing on that run. The same run's
+figures stand in the README's table and in ``runs/`` (``clock_tree.txt``, ``ir_total.txt``,
+``read_path.txt``).
 
 Two engines on one chip
 =======================
@@ -75,9 +71,9 @@ signal pin out, joins the supplies, times the interface and merges the GDS
   the side-pin spans, so that the chip's router reaches each pin straight from outside.
 * The south-edge nets must be repeated in the channel. Unrepeated, the trial's wires of up to
   about 330 um and 84.5 fF (its routed DEF and extracted parasitics) broke the views' own slew or
-  load limit (320 ps of slew) at 279 of the 544 south pins in release 1.4 (275 in 1.3). Release 1.2
+  load limit (320 ps of slew) at 282 of the 544 south pins in release 1.5. Release 1.2
   read up to 897 ps of slew at SS on those wires, and later runs give no such figure. Over both
-  readings 361 checks of the south ports left no room in release 1.4, where the resets, the scan
+  readings 446 checks of the south ports left no room in release 1.5, where the resets, the scan
   inputs, ``control_phase`` and the AXI4-Lite inputs and outputs all ran short. The chip's AXI4-Lite master, reset and scan controllers stand at the
   channel's ends or the nets get repeaters within its 14 um.
 * ``make south-wires`` gives the longest unrepeated wire that each south pin drives or takes
@@ -97,23 +93,23 @@ signal pin out, joins the supplies, times the interface and merges the GDS
        - M6
        - ``clk`` on M7
      * - SS
-       - 135 (scan inputs)
-       - 170 (scan inputs, ``scan_en``, ``s_axi_bready``)
+       - 135 (scan inputs, ``scan_en``)
+       - 170 (scan inputs, ``scan_en``)
        - 200 (every input)
-       - 195
+       - 205
      * - TT
-       - 145 (``control_phase``, AXI4-Lite read data and responses)
-       - 210 (scan inputs)
-       - 265 (scan inputs)
-       - 260
+       - 145 (``control_phase``, AXI4-Lite outputs)
+       - 210 (scan inputs, ``scan_en``)
+       - 265 (scan inputs, ``scan_en``)
+       - 270
      * - FF
-       - 150 (``control_phase``, AXI4-Lite read data and responses)
-       - 225 (``control_phase``, AXI4-Lite read data and responses)
-       - 300 (AXI4-Lite read data and responses, scan inputs)
-       - 290
+       - 150 (``control_phase``, AXI4-Lite outputs)
+       - 225 (``control_phase``, AXI4-Lite outputs)
+       - 300 (``control_phase``, AXI4-Lite outputs, scan inputs, ``scan_en``)
+       - 305
 
-  Every limit is slew. The AXI4-Lite ready and valid outputs reach furthest (155 um on M2,
-  235 um on M4 and 320 um on M6 at SS).
+  Every limit is slew. At SS ``control_phase`` and the AXI4-Lite outputs reach furthest (140 um
+  on M2, 195 um on M4 and 250 um on M6).
 
 The clock root
 --------------
@@ -123,10 +119,10 @@ budget. The views give only the latest and earliest sink, so the hand-off carrie
 ``match_engine_clock.txt``, by corner, clock and clk slew, without derates, over the top's
 registers as the top's constraints count them. The trial's root is one point in the middle of the
 channel, level with both ``clk`` pins, with a straight M7 branch of 7.02 um to each and a BUFx4
-driving it, so each pin sees about the slew that the block was closed at (60.5 ps at SS). The
+driving it, so each pin sees about the slew that the block was closed at (47.7 ps at SS). The
 two engines' means then differ by 0.00 ps at every corner.
 
-.. list-table:: Sink arrival in the trial through the views, from the root (``runs/drop_in.rst``)
+.. list-table:: Sink arrival in the trial through the views, from the root, release 1.5 run
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -136,20 +132,20 @@ two engines' means then differ by 0.00 ps at every corner.
      - mean
      - latest
    * - SS
-     - 60.50 ps
-     - 155.93 ps
-     - 451.39 ps
-     - 494.28 ps
+     - 47.68 ps
+     - 437.05 ps
+     - 481.53 ps
+     - 526.02 ps
    * - TT
-     - 39.59 ps
-     - 111.91 ps
-     - 340.56 ps
-     - 374.35 ps
+     - 31.05 ps
+     - 332.19 ps
+     - 362.73 ps
+     - 395.38 ps
    * - FF
-     - 29.04 ps
-     - 86.46 ps
-     - 278.18 ps
-     - 306.68 ps
+     - 22.21 ps
+     - 264.92 ps
+     - 295.24 ps
+     - 322.20 ps
 
 Interface slack in the trial
 ----------------------------
@@ -157,9 +153,7 @@ Interface slack in the trial
 The trial timed every port with the budgets of the requirements at its own pins, against each
 engine's mean arrival, on the views and on the netlist with both engines' parasitics. The slack
 is the room left for the chip's wiring beyond the trial's. On the west and east edges the two
-readings agree within 0.63 ps, but for the hold of ``segment_valid`` and the ready inputs, where
-the views ask up to 5.08 ps more (section Hand-off check). The worst slack through the views on
-the release 1.4 build is:
+readings agree within 0.68 ps. The worst slack through the views on the release 1.5 build is:
 
 .. list-table::
    :header-rows: 1
@@ -170,26 +164,26 @@ the release 1.4 build is:
      - TT setup / hold
      - FF setup / hold
    * - segment inputs
-     - 45.19 / 77.76 ps
-     - 121.35 / 52.22 ps
-     - 162.55 / 38.25 ps
+     - 47.41 / 71.05 ps
+     - 115.66 / 53.55 ps
+     - 149.25 / 38.12 ps
    * - ``record_ready``, ``state_ready``
-     - 36.38 / 51.22 ps
-     - 105.44 / 33.08 ps
-     - 137.87 / 24.59 ps
+     - 47.58 / 80.02 ps
+     - 120.49 / 49.57 ps
+     - 160.01 / 34.64 ps
    * - ``segment_ready``
-     - 80.21 / 100.63 ps
-     - 140.83 / 68.01 ps
-     - 176.71 / 48.35 ps
+     - 55.27 / 93.60 ps
+     - 129.26 / 65.15 ps
+     - 172.00 / 48.58 ps
    * - records and state returns
-     - 25.93 / 106.18 ps
-     - 108.11 / 74.78 ps
-     - 154.91 / 54.96 ps
+     - 58.91 / 93.67 ps
+     - 125.63 / 65.00 ps
+     - 160.46 / 46.92 ps
 
 The south-edge ports are given in ``runs/drop_in.rst`` with their unrepeated channel wires. The
 views' output tables hold loads of 0.15, 5.76, 46.08 and 92.16 fF, and between those points they
 are linear, so a net above 5.76 fF is read a few picoseconds apart from the netlist (up to
-4.81 ps at SS on the AXI4-Lite outputs). A chip that repeats its nets close to the pins stays near
+5.11 ps at SS on the AXI4-Lite outputs). A chip that repeats its nets close to the pins stays near
 the tables' points.
 
 Supply
@@ -291,7 +285,7 @@ register and macro clock pin with a macro's own insertion from its view. The che
 Liberty table at the same slews and load. Both sides come from the same layout and the same timing
 engine, so what is left is the tables' linear interpolation between their points and the
 difference between the view session's own extraction and the final parasitics. That came to at
-most 0.70 ps at the partition in release 1.4 (1.99 ps in 1.1, before each input's first cell stood
+most 0.59 ps at the partition in release 1.5 (1.99 ps in 1.1, before each input's first cell stood
 at its pin). We allow 2.0 ps, which is 0.3% of the period and a tenth of the setup uncertainty.
 
 ``make handoff-check-bad`` runs the check on a copy of the top's views with one fault of each kind
@@ -300,7 +294,7 @@ width in the netlist, a pin of the wrong direction, a signal pin on M8, two pins
 slow view's insertion 40 ps short, an output 25 ps later in the layout than in its view, and an
 instance of a withdrawn shape.
 
-.. list-table:: Hand-off check on the release 1.4 build
+.. list-table:: Hand-off check on the release 1.5 build
    :header-rows: 1
    :widths: 34 33 33
 
@@ -317,10 +311,8 @@ instance of a withdrawn shape.
      -
      - 798 pins agree
    * - port timing, every corner
-     - 2,168 arcs, at most 0.70 ps apart
-     - every arc but two within 0.75 ps. Fails on ``segment_valid`` and ``state_ready`` hold at
-       every corner, where the view asks 2.5 to 5.1 ps more than the layout (299.83 against
-       294.73 ps and 295.88 against 291.95 ps at SS)
+     - 2,168 arcs, at most 0.59 ps apart
+     - 1,294 arcs, at most 0.84 ps apart
    * - clock insertion, every corner
      - pass
      - pass
@@ -329,13 +321,11 @@ instance of a withdrawn shape.
      - none
    * - result
      - pass
-     - fail
+     - pass
 
-The top's check fails, so that run wrote no ``manifest.txt``. The timing model writer speeds up a
-gate's arc whenever two of its inputs are reached from one port, whatever their arrival gap, where
-the layout's timing does so only for inputs that arrive together. On the two inputs above it
-drops the delay of one AO32 arc by about 5 ps, so the views ask more hold than the block needs.
-The chip can use them as they are.
+Both levels pass, so the run wrote ``manifest.txt``. On the release 1.4 layout the timing model
+writer's speed-up of a gate whose two inputs come from one port gave the views up to 5.1 ps more
+hold than the layout on two inputs, and another layout can show it again.
 
 Five AXI4-Lite outputs (``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
 ``s_axi_rvalid``) are launched by ``control_clk`` registers and by the control reset register on
@@ -351,10 +341,10 @@ Clock
 The clock root enters at ``clk`` on M7 in the centre of the south edge. The top's tree runs up an
 M7 trunk to the middle channel, where each column's pair of partition clock pins shares one tap,
 reached through a feed buffer over the same length of wire as the others. The six partition pins
-meet within 8 ps at every corner (4.0 ps at SS, 3.6 ps at TT and 3.4 ps at FF in release 1.4),
+meet within 8 ps at every corner (6.2 ps at SS, 6.5 ps at TT and 6.8 ps at FF in release 1.5),
 which the partitions' hold budgets count on.
 The control clock's pulse gate takes the clock from the pin through the delay cells that bring
-the control registers level with the core registers (about 150 ps at SS), and ``control_clk``
+the control registers level with the core registers (about 230 ps at SS), and ``control_clk``
 follows the gate, its buffer and the test clock mux. The divider register that enables the gate
 is a core register like any other.
 
@@ -362,7 +352,7 @@ The insertion caps are there to balance the block with its neighbours on the chi
 The clock tree check across the hierarchy (``make check-clock-tree``, without derates, with the
 constraints' BUFx2 driving ``clk``) reads:
 
-.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release 1.4 run
+.. list-table:: Insertion from the ``clk`` pin, clock tree check on the release 1.5 run
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -373,37 +363,37 @@ constraints' BUFx2 driving ``clk``) reads:
      - FF
    * - ``core_clk``, latest sink
      - 650 ps
-     - 457.5 ps
-     - 352.3 ps
-     - 295.6 ps
+     - 538.2 ps
+     - 410.0 ps
+     - 337.6 ps
    * - ``control_clk``, latest sink
      - 765 ps
-     - 416.4 ps
-     - 298.2 ps
-     - 230.1 ps
+     - 485.6 ps
+     - 349.0 ps
+     - 270.3 ps
    * - ``core_clk`` skew across the block, the divider register counted
      - 120 ps
-     - 59.4 ps
-     - 50.4 ps
-     - 49.5 ps
+     - 74.4 ps
+     - 57.6 ps
+     - 52.8 ps
    * - partition, pin to latest sink
      - 380 ps
-     - 238.7 ps
-     - 180.2 ps
-     - 149.7 ps
+     - 263.7 ps
+     - 194.6 ps
+     - 156.1 ps
    * - skew within a partition
      - 60 ps
-     - 41.7 ps
-     - 35.6 ps
-     - 36.8 ps
+     - 46.4 ps
+     - 36.7 ps
+     - 31.0 ps
 
 The top's Liberty gives the insertion as a function of the slew at ``clk``, and the chip reads it
-there. In release 1.4, at 20 ps of slew, the latest sink is at 422.52 ps (SS), 328.47 ps (TT) and
-277.42 ps (FF) for a rising clock, and the earliest at 350.35 ps (SS). The clock tree check reads
+there. In release 1.5, at 20 ps of slew, the latest sink is at 498.08 ps (SS), 379.74 ps (TT) and
+312.40 ps (FF) for a rising clock, and the earliest at 411.97 ps (SS). The clock tree check reads
 more because its BUFx2 driver adds its own delay and slew. No register takes the clock near the
 pin: the divider register hangs on the top's core tree, and the pulse gate, which takes the clock
-about 150 ps after the pin, is no register. The partition's own Liberty gives 240.80 ps (SS),
-182.42 ps (TT) and 151.77 ps (FF) from its pin at 20 ps. These view figures rest on the macro's
+about 230 ps after the pin, is no register. The partition's own Liberty gives 265.69 ps (SS),
+196.69 ps (TT) and 157.86 ps (FF) from its pin at 20 ps. These view figures rest on the macro's
 scaled typical view.
 
 The 785 top registers that launch beats and table requests into the partitions are clocked about
@@ -420,9 +410,9 @@ arrival. The chip times its side of each port from that point.
 The views, the clock insertion and the port budgets below are given in ps and serve both speed
 grades. At 1.45 GHz (689.6 ps) each port path has 64.6 ps more of the period inside the block
 (129.2 ps on the ``control_clk`` ports), and the outside budgets stay as they are. ``make
-grade-timing`` times the same layouts at 689.6 ps. In the release 1.4 run the slack checks of the
+grade-timing`` times the same layouts at 689.6 ps. In the release 1.5 run the slack checks of the
 partition and the top and flat timing across the hierarchy passed in both modes at every corner,
-with flat timing at 66.1 ps of setup at SS and 4.6 ps of hold at FF at worst.
+with flat timing at 72.3 ps of setup at SS and 3.6 ps of hold at FF at worst.
 
 .. list-table:: Port budgets (outside the block)
    :header-rows: 1
@@ -574,7 +564,7 @@ alone keeps them.
 
 The layouts of the words are given in *Match engine specification*, sections State words and banks
 and Continuation filter, and the address map in *Match engine interface*, section Table address
-space. The testbench's master loaded the workload image of 2,059 words in 45,346 core cycles. A
+space. The testbench's master loaded the workload image of 2,059 words in 49,488 core cycles. A
 table write during traffic is allowed, and a walker then sees the old word or the new one.
 
 Test
@@ -602,7 +592,7 @@ The static IR-drop limit of 3% per rail is shared between the levels: 0.5% to th
 (``scripts/bump_sources.py``). A chip grid that feeds the block more sparsely than that must be
 checked again. The SRAM current is taken as 2.0 mW per macro, 192 mW for the 96 macros.
 
-.. list-table:: Static drop, release 1.4 run (``runs/ir_total.txt``)
+.. list-table:: Static drop, release 1.5 run (``runs/ir_total.txt``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -612,20 +602,20 @@ checked again. The SRAM current is taken as 2.0 mW per macro, 192 mW for the 96 
      - sum
      - left for the chip
    * - VDD
-     - 0.494%
-     - 1.582%
-     - 2.076%
-     - 0.924%
+     - 0.486%
+     - 1.724%
+     - 2.210%
+     - 0.790%
    * - VSS
-     - 0.497%
-     - 1.613%
-     - 2.109%
-     - 0.891%
+     - 0.469%
+     - 1.471%
+     - 1.940%
+     - 1.060%
 
-The top uses 1.582% and 1.613% of its 2.5%, and the partition 0.494% and 0.497% of its 0.5%. At
-the 1.6 GHz workload the block draws 790.6 mW at the typical corner, 128.4 mW of it in each
-partition. At 0.63 V that is 1.255 A per rail, about 21.3 mA on each of the 59 VDD straps, so the
-chip's 0.924% on VDD is 5.82 mV. The partition's LEF
+The top uses 1.724% and 1.471% of its 2.5%, and the partition 0.486% and 0.469% of its 0.5%. At
+the 1.6 GHz workload the block draws 791.5 mW at the typical corner, 128.5 mW of it in each
+partition. At 0.63 V that is 1.256 A per rail, about 21.3 mA on each of the 59 VDD straps, so the
+chip's 0.790% on VDD is 4.98 mV. The partition's LEF
 writes each M6 supply strap as 5.4 um pieces, one for each of the top's M7 straps, so that a drop
 analysis above it draws the partition's current where the straps take it.
 
@@ -654,7 +644,7 @@ What the views estimate
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted
   no device.
 * The DRC deck ran on a sample of windows, 56 of 280 in the partition and 429 of 2,145 at the top
-  in the release 1.3 run, and left out the rules that stock blocks break.
+  in the release 1.5 run, and left out the rules that stock blocks break.
 * The Liberty views hold the block's timing at the functional mode only. Shift mode is timed by
   the netlist, the parasitics and ``match_engine_shift.sdc``.
 * The insertion and port figures above were read in the drop-in trial, which holds no chip logic:
