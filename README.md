@@ -158,8 +158,8 @@ Open, and misses that we do not close:
   (the flag ring's, drawn at both levels, from the specification's 16-cycle reset on), and three
   change only what the specification leaves free. The walker mutant's proof rests on reading the
   RTL for the walker.
-- The integration notes' trial sink arrivals still give release 1.3's figures where they name
-  that run.
+- `runs/drop_in.rst` keeps the drop-in trial's figures of release 1.2; the integration notes give
+  those of release 1.5.
 
 ## Using the repository
 
