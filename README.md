@@ -179,7 +179,7 @@ the partition views with flat timing at each corner (`runs/view_gap.rst`).
 SPEF, SDC, and the top's pin order) to `build/handoff/` and checks them.
 
 The project needs the installed `signoff` command, which is its sign-off, and the four team
-tools named in [tools/README.rst](tools/README.rst), with OpenROAD (and its `sta`), KLayout, Verilator, Debian's python3-docutils (for the document check) and the
+tools named in [tools/README.rst](tools/README.rst), with OpenROAD (and its `sta`), KLayout, Verilator, SymbiYosys with Yosys (the hop FIFO's mutant proof), Debian's python3-docutils (for the document check) and the
 ASAP7 platform of OpenROAD-flow-scripts. `build/` may be a link to a cache folder; every result
 in it is rebuilt from committed files.
 
