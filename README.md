@@ -27,7 +27,8 @@ drop-in trial and the 1.45 GHz timing run, on 15 threads with the layout steps a
 sign-off at 8, beside a CI dry run. Both levels ended in **SIGNOFF PASS** at 625 ps (28 checks at
 the partition and 29 at the top), and every project check passed, the hand-off check and the
 drop-in trial's timing check included. The CI dry run (`.ci/run` in another clean clone of 2545472
-with an empty HOME) gave 23 passed and 0 failed in 2,733 s. `make release` was not run on 1.5. The
+with an empty HOME) gave 23 passed and 0 failed in 2,733 s, and again on the records' commit
+7228d53 in 2,425 s. `make release` was not run on 1.5. The
 commits after 2545472 change run records, documents and the pending list only.
 
 **Release 1.4 is the code of commit 5059b44** (records up to 60ca96e; `runs/release_1_4.rst`).
